@@ -104,10 +104,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # NON-DEFAULT RULE
-# Every clock net is routed at double width and spacing. The estimates of the insertion delay below
-# take the wider wires into account.
-create_ndr -name clock_double -spacing {*2} -width {*2}
-assign_ndr -ndr clock_double -all_clocks
+# Clock nets keep twice the spacing on M4 to M6, where the tree runs. The kit's width tables allow no
+# wire of double width on M2 to M6 (M4 takes 0.024, then 0.12 um), and doubled wires broke the
+# rectangle-only rule at every bend and pin, so the width stays the default. M2 and M3, which reach the
+# pins, keep the default rule.
+create_ndr -name clock_spacing -width {M4 0.024 M5 0.024 M6 0.032} -spacing {M4 0.048 M5 0.048 M6 0.064}
+assign_ndr -ndr clock_spacing -all_clocks
 
 # INSERTION DELAY
 # Every partition is built to the same mean insertion delay at SS, so that the top balances its own
@@ -141,7 +143,7 @@ if {$root_buffers} {
   estimate_parasitics -placement
 }
 puts [format "insertion delay at SS %.1f ps with %d root buffers" [mean_clock_arrival clk ss] $root_buffers]
-assign_ndr -ndr clock_double -all_clocks
+assign_ndr -ndr clock_spacing -all_clocks
 write_db $out_dir/4_1_tree.odb
 
 # PORT BUDGETS AFTER THE TREE

@@ -27,13 +27,17 @@ while {[check_antennas -report_file $prefix.antenna.txt] && $antenna_rounds < 3}
     -verbose 1
 }
 
-# FILL AND SUPPLIES
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
+write_db $prefix.odb
 
-# The timing report here still rests on the global route. The final stage times the extracted wires.
+# The report is made before the fill, so that its areas count only the logic. Its timing still rests
+# on the global route, and the final stage times the extracted wires.
 estimate_parasitics -global_routing
 set stage 5_route
 source flow/report.tcl
+
+# FILL AND SUPPLIES
+# Each Vt has fillers of its own, so that the implant layers close between the cells of a row.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
 write_db $out_dir/5_route.odb
