@@ -81,6 +81,25 @@ insbuf -buf {*}$::env(FEED_BUFFER)
 splitnets
 opt_clean -purge
 
+# CELL AND NET NAMES
+# A flop whose register bit is an output port can keep the port's own name through the mapping. A cell
+# and a net of one name make the extracted parasitics ambiguous (OpenSTA reads "name:node" as a pin of
+# the cell), so every such cell takes the suffix _reg.
+yosys cd $top
+set wires [dict create]
+foreach wire [split [string trim [tee -q -s result.string select -list w:*]] "\n"] {
+  dict set wires [lindex [split $wire /] end] 1
+}
+foreach cell [split [string trim [tee -q -s result.string select -list c:*]] "\n"] {
+  set cell [lindex [split $cell /] end]
+  # A port stays one wire of many bits, whose net in the netlist is named bit by bit.
+  if {[dict exists $wires $cell] || ([regexp {^(.*)\[\d+\]$} $cell -> base] && [dict exists $wires $base])} {
+    puts "renamed cell $cell to ${cell}_reg, the name of a net"
+    yosys rename $cell ${cell}_reg
+  }
+}
+yosys cd
+
 # REPORTS
 check -assert -mapped
 set area_args $liberty_args
