@@ -2,19 +2,20 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR = build
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 LEVELS = vmac_lane vmac_readout vmac
 
 all: synth
 
 include flow/synth.mk
--include flow/pnr.mk
+include flow/pnr.mk
 include flow/xcheck.mk
 include flow/check.mk
 include flow/scan.mk
 include flow/flat.mk
--include flow/route.mk
--include flow/top_route.mk
+include flow/route.mk
+include flow/top_route.mk
+include flow/signoff.mk
 include flow/ci.mk
 
 FORCE:

@@ -21,8 +21,9 @@ estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
 # Slew and capacitance first, then setup at SS and hold at FF. Each repair is legalized and its moved nets
-# routed again.
-repair_design
+# routed again. Detailed routes come out longer than the global ones, so the repair keeps a tenth of the
+# slew and capacitance limits back (the first routed lane had three pins 4% over the slew limit at SS, run 010).
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt
