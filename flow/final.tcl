@@ -1,7 +1,13 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/route_report.tcl
-define_slow_fast_scenes
+# The top times its partitions by their views, one for each scene's corner.
+if {$level eq "vmac"} {
+  source flow/top_clock.tcl
+  define_top_scenes
+} else {
+  define_slow_fast_scenes
+}
 read_db $::env(IN_ODB)
 
 # FINAL DATABASE
@@ -28,6 +34,10 @@ read_sdc $::env(SDC)
 
 set stage 6_final
 report_clock_tree $prefix.clock.txt
+if {$level eq "vmac"} {
+  report_top_flops $prefix.clock.txt
+  report_partition_clocks $prefix.clock.txt
+}
 report_slack_summary $prefix.summary.txt
 report_checks -path_delay max -scenes ss -format end -group_path_count 20 > $prefix.setup_ss.txt
 report_checks -path_delay max -scenes ss -fields {slew cap input_pins} -digits 1 -group_path_count 5 >> $prefix.setup_ss.txt

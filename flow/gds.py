@@ -17,6 +17,11 @@ lef_files = [os.path.join(platform, "lef", name) for name in (
     "fakeram7_64x256.lef",
     "fakeregfile_128x64.lef",
 )]
+# The top reads the partitions' abstracts for the DEF and takes their layout from their own GDS.
+partitions = ["vmac_lane", "vmac_readout"] if design == "vmac" else []
+build = os.path.dirname(os.path.abspath(folder))
+lef_files += [os.path.join(build, name, "views", name + ".lef") for name in partitions]
+partition_gds = [os.path.join(build, name, "6_final.gds") for name in partitions]
 cell_gds = [os.path.join(platform, "gds", name) for name in (
     "asap7sc7p5t_28_L_220121a.gds",
     "asap7sc7p5t_28_SL_220121a.gds",
@@ -46,6 +51,12 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_gds:
     layout.read(path)
+# A partition's GDS holds the kit's cells again, with the same layout; each cell that it brings replaces
+# the one of that name, so that nothing is drawn twice.
+partition_options = pya.LoadLayoutOptions()
+partition_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in partition_gds:
+    layout.read(path, partition_options)
 
 stream = pya.Layout()
 stream.dbu = layout.dbu

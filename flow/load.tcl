@@ -15,10 +15,15 @@ foreach vt {L SL} {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
+# The top reads the partitions' views, written from their routed databases.
+proc partition_view {master view} {
+  set folder [file dirname $::out_dir]/$master/views
+  return [expr {$view eq "lef" ? "$folder/$master.lef" : "$folder/${master}_$view.lib"}]
+}
 if {$level eq "vmac"} {
   set partition_masters {vmac_lane vmac_readout}
   foreach partition $partition_masters {
-    read_lef [file dirname $out_dir]/$partition/$partition.lef
+    read_lef [partition_view $partition lef]
   }
 }
 
@@ -36,7 +41,7 @@ foreach macro $macro_masters {
 }
 if {$level eq "vmac"} {
   foreach partition $partition_masters {
-    read_liberty [file dirname $out_dir]/$partition/$partition.ss.lib
+    read_liberty [partition_view $partition slow]
   }
 }
 

@@ -4,14 +4,14 @@ OPENROAD ?= openroad
 PNR_COMMON = flow/load.tcl flow/pnr_common.py flow/levels/strip.tcl
 PNR_FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/scan_swap.py flow/macros.py flow/pins.py flow/pdn.tcl flow/report.tcl
 PNR_PLACE_SCRIPTS = flow/global_place.tcl flow/scan_stitch.py flow/place.tcl flow/report.tcl flow/ir.tcl
-PNR_ABSTRACT_SCRIPTS = flow/abstract.tcl
 
 pnr_environment = LEVEL=$(1) OUT_DIR=$(BUILD_DIR)/$(1) THREADS=$(THREADS) SDC=flow/sdc/$(1).sdc \
 	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
 pnr_inputs = $(PNR_COMMON) flow/levels/$(1).tcl flow/sdc/$(1).sdc $(PNR_VIEWS_$(1))
 
-# The top places the partitions by their abstracts.
-PNR_VIEWS_vmac = $(foreach level,$(PNR_LEVELS),$(BUILD_DIR)/$(level)/$(level).lef $(BUILD_DIR)/$(level)/$(level).ss.lib)
+# The top places and times the partitions by the views of their routed databases.
+PNR_VIEWS_vmac = $(foreach level,$(PNR_LEVELS),$(foreach view,$(level).lef $(level)_slow.lib $(level)_fast.lib,\
+	$(BUILD_DIR)/$(level)/views/$(view)))
 
 # Runs one step into its own log, and shows the log's end when the step fails.
 # $(1) level, $(2) log name, $(3) command
@@ -28,7 +28,7 @@ pnr_tcl = $(OPENROAD) -no_init -exit $(1)
 $(BUILD_DIR)/%/2_floorplan.stamp: $(BUILD_DIR)/%/1_synth.v FORCE
 	@$(PYTHON) flow/stage_hash.py $@ $< $(call pnr_inputs,$*) $(PNR_FLOORPLAN_SCRIPTS)
 
-$(BUILD_DIR)/vmac/2_floorplan.stamp: $(foreach level,$(PNR_LEVELS),$(BUILD_DIR)/$(level)/$(level).lef)
+$(BUILD_DIR)/vmac/2_floorplan.stamp: $(foreach level,$(PNR_LEVELS),$(BUILD_DIR)/$(level)/views/$(level).lef)
 
 $(BUILD_DIR)/%/2_floorplan.odb: $(BUILD_DIR)/%/2_floorplan.stamp
 	$(call pnr_step,$*,2_1_floorplan,NETLIST=$(@D)/1_synth.v $(call pnr_tcl,flow/floorplan.tcl))
@@ -64,20 +64,6 @@ $(BUILD_DIR)/vmac/3_place.odb: $(BUILD_DIR)/vmac/3_place.stamp
 	$(call pnr_step,vmac,3_3_place,IN_ODB=$(@D)/3_2_scan_stitch.odb $(call pnr_tcl,flow/top_place.tcl))
 	@grep -E "^(wns|tns) max" $(@D)/3_place.timing.txt
 
-# ABSTRACT
-# LEF and SS timing model of a placed partition, named after it, for the top's first placement.
-define pnr_abstract
-$(BUILD_DIR)/$(1)/abstract.stamp: $(BUILD_DIR)/$(1)/3_place.odb FORCE
-	@$(PYTHON) flow/stage_hash.py $$@ $$< $(call pnr_inputs,$(1)) $(PNR_ABSTRACT_SCRIPTS)
-
-$(BUILD_DIR)/$(1)/$(1).lef: $(BUILD_DIR)/$(1)/abstract.stamp
-$(call pnr_step,$(1),abstract,IN_ODB=$(BUILD_DIR)/$(1)/3_place.odb $(call pnr_tcl,flow/abstract.tcl))
-
-abstract-$(1): $(BUILD_DIR)/$(1)/$(1).lef
-	@true
-endef
-$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_abstract,$(level))))
-
 floorplan-%: $(BUILD_DIR)/%/2_floorplan.odb
 	@true
 
@@ -86,6 +72,6 @@ place-%: $(BUILD_DIR)/%/3_place.odb
 
 place: $(foreach level,$(PNR_LEVELS) vmac,place-$(level))
 
-.PHONY: place $(foreach level,$(PNR_LEVELS),abstract-$(level))
+.PHONY: place
 .PRECIOUS: $(BUILD_DIR)/%/2_floorplan.stamp $(BUILD_DIR)/%/2_floorplan.odb $(BUILD_DIR)/%/3_place.stamp \
-	$(BUILD_DIR)/%/3_place.odb $(BUILD_DIR)/%/abstract.stamp
+	$(BUILD_DIR)/%/3_place.odb

@@ -1,9 +1,9 @@
 # PARTITION CLOCK PINS
-# The partitions' placement abstracts time every arc from the clk pin with an ideal clock inside, so the top
-# sees neither the partitions' own tree nor its delay. Each partition's mean flop latency at SS and FF is
-# read from its latest clock tree report and added to the pin's propagated arrival, and the sum is set on the
-# pin, which replaces the arrival there. Setup is judged at SS and hold at FF as if the partition's flops
-# sat on the top's tree.
+# The partitions' timing views are written from their routed databases, one corner a session, and time
+# every arc from the clk pin through the partition's own tree. The top's propagated clock at the pin is
+# therefore all that the top adds. The top's own flops are balanced to the partitions' flops, which lie
+# one partition tree behind the pins: each partition's mean flop latency at SS and FF is read from its
+# final clock tree report.
 proc partition_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -15,17 +15,17 @@ proc partition_clock_pins {} {
 }
 
 proc partition_tree_latency {master scene} {
-  foreach stage {5_1_grt 4_cts} {
-    set report [file dirname $::out_dir]/$master/$stage.clock.txt
-    if {![file exists $report]} continue
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    if {[regexp "(?n)^$scene: mean insertion delay at the flops (\[0-9.\]+) ps" $text -> latency]} {
-      return $latency
-    }
+  set report [file dirname $::out_dir]/$master/6_final.clock.txt
+  if {![file exists $report]} {
+    error "$report is missing, so the latency of $master is unknown"
   }
-  error "no clock tree report of $master gives its $scene latency"
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp "(?n)^$scene: mean insertion delay at the flops (\[0-9.\]+) ps" $text -> latency]} {
+    error "$report gives no $scene latency"
+  }
+  return $latency
 }
 
 # Propagated arrival of the rising edge at a pin in ps, for each scene.
@@ -42,73 +42,37 @@ proc pin_clock_arrival {pin_name} {
   return $found
 }
 
-# The placement abstract's clk pin still carries the partition's unbuffered clock net (1.2 pF), which the
-# routed partition hides behind its root buffer. Each pin's arrival is therefore measured at the output of
-# its top driver, with the pin taken off the net for the measurement.
-proc partition_pin_arrivals {estimate} {
+# Arrival at each partition's clk pin, by instance name and scene.
+proc partition_pin_arrivals {} {
   set arrivals [dict create]
-  set nets [dict create]
   foreach iterm [partition_clock_pins] {
-    dict set nets $iterm [$iterm getNet]
-    $iterm disconnect
+    set name [[$iterm getInst] getName]
+    dict set arrivals $name [pin_clock_arrival $name/clk]
   }
-  estimate_parasitics $estimate
-  dict for {iterm net} $nets {
-    set driver [$net getFirstOutput]
-    dict set arrivals [[$iterm getInst] getName] \
-      [pin_clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  }
-  dict for {iterm net} $nets {
-    $iterm connect $net
-  }
-  estimate_parasitics $estimate
   return $arrivals
 }
 
-# Measures each partition's flop latency at SS and FF into ::partition_latency and sets that of the scene
-# given, ss or ff, on the pins at both min and max. A setup check takes the capture clock's min latency, so
-# one -min and one -max value would have mixed the corners. Writes the pins' own arrival and the latencies
-# to the report, when one is given.
-proc set_partition_latencies {estimate scene {report ""}} {
+# Writes each partition's pin arrival and its flops' arrival (pin plus own tree) at SS and FF to the report.
+proc report_partition_clocks {report} {
   set rows {}
-  set ::partition_latency [dict create]
-  dict for {name arrival} [partition_pin_arrivals $estimate] {
+  dict for {name arrival} [partition_pin_arrivals] {
     set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
     set slow [expr {[dict get $arrival ss] + [partition_tree_latency $master ss]}]
     set fast [expr {[dict get $arrival ff] + [partition_tree_latency $master ff]}]
     lappend rows [format "%-12s clk pin at SS %6.1f ps, at FF %6.1f ps; flops at SS %6.1f ps, at FF %6.1f ps" \
       $name [dict get $arrival ss] [dict get $arrival ff] $slow $fast]
-    dict set ::partition_latency $name [dict create ss $slow ff $fast]
   }
-  use_partition_latencies $scene
-  if {$report ne ""} {
-    set stream [open $report a]
-    puts $stream [join $rows \n]
-    close $stream
-  }
+  set stream [open $report a]
+  puts $stream [join $rows \n]
+  close $stream
   return $rows
 }
 
-# Routed stages keep the latencies that the tree stage measured, since the trunk is held from then on and
-# a pin taken off a routed net leaves the parasitics inconsistent (EST-0104).
-proc write_partition_latencies {file} {
-  set stream [open $file w]
-  puts $stream [list set ::partition_latency $::partition_latency]
-  close $stream
-}
-
-proc use_partition_latencies {scene} {
-  dict for {name latencies} $::partition_latency {
-    set_clock_latency [dict get $latencies $scene] [get_pins $name/clk]
-  }
-}
-
 # SLACK
-# Setup at SS with the partitions' SS latencies, hold at FF with their FF ones. The SS latencies stay set.
+# Setup at SS, hold at FF.
 proc report_top_slack {file} {
   set summary [open $file w]
   foreach {scene side} {ff min ss max} {
-    use_partition_latencies $scene
     set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
                 -endpoint_path_count 1 -slack_max 0]
     set total 0.0
@@ -123,23 +87,24 @@ proc report_top_slack {file} {
 }
 
 # SCENES
-# As in the partitions, with the partitions' placement abstracts in both scenes. They exist at SS only, so
-# the FF scene times the partitions' own arcs at SS as well.
+# As in the partitions, with each partition's timing view of the scene's own corner.
 proc define_top_scenes {} {
   foreach file [corner_liberty FF] {
     if {![string match *fakeram* $file] && ![string match *fakeregfile* $file]} {
       read_liberty $file
     }
   }
-  set partition_libs [lmap master $::partition_masters {
-    format "%s/%s/%s.ss.lib" [file dirname $::out_dir] $master $master
-  }]
-  define_scene ss -mode default -liberty [concat [corner_liberty SS] $partition_libs]
-  define_scene ff -mode default -liberty [concat [corner_liberty FF] $partition_libs]
+  foreach master $::partition_masters {
+    read_liberty [partition_view $master fast]
+  }
+  foreach {scene corner view} {ss SS slow ff FF fast} {
+    set views [lmap master $::partition_masters {partition_view $master $view}]
+    define_scene $scene -mode default -liberty [concat [corner_liberty $corner] $views]
+  }
 }
 
 # CLOCK SPREAD
-# The shared clock report mixes clk and reg_clk flops and counts the partitions' abstract pins, so the
+# The shared clock report mixes clk and reg_clk flops and counts the partitions' clk pins, so the
 # top's own flops are also reported clock by clock.
 proc report_top_flops {file} {
   set stream [open $file a]

@@ -149,7 +149,7 @@ estimate_parasitics -placement
 # 10 ps of that.
 set pin_arrivals {}
 set tree_latencies {}
-dict for {name arrival} [partition_pin_arrivals -placement] {
+dict for {name arrival} [partition_pin_arrivals] {
   lappend pin_arrivals [dict get $arrival ss]
   lappend tree_latencies [partition_tree_latency [[[$block findInst $name] getMaster] getName] ss]
 }
@@ -183,14 +183,12 @@ foreach cell $trunk_cells {
 }
 set clock_report $out_dir/4_cts.partitions.txt
 close [open $clock_report w]
-set_partition_latencies -placement ss $clock_report
+report_partition_clocks $clock_report
 
 # TIMING REPAIR
 # Setup at SS and hold at FF, with the kit's delay cells freed for hold as in the partitions.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-# Each repair sees the partitions' latency of its own corner.
 repair_timing -setup -setup_margin 20
-use_partition_latencies ff
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # LEGAL PLACEMENT
@@ -207,7 +205,6 @@ estimate_parasitics -placement
 set stage 4_cts
 report_clock_tree $out_dir/$stage.clock.txt
 report_top_flops $out_dir/$stage.clock.txt
-use_partition_latencies ff
 report_checks -path_delay min -scenes ff -format end -group_path_count 20 > $out_dir/$stage.hold.txt
 report_checks -path_delay min -scenes ff -fields {slew cap input_pins} -digits 1 -group_path_count 3 >> $out_dir/$stage.hold.txt
 report_worst_slack -min -digits 1 >> $out_dir/$stage.hold.txt
@@ -226,8 +223,7 @@ save_image -resolution 0.25 \
 set stream [open $clock_report a]
 puts $stream "after repair"
 close $stream
-set_partition_latencies -placement ss $clock_report
-write_partition_latencies $out_dir/4_cts.latency.tcl
+report_partition_clocks $clock_report
 set stream [open $out_dir/$stage.summary.txt a]
 puts $stream [format "stage run time %d s" [expr {[clock seconds] - $stage_start}]]
 close $stream

@@ -2,8 +2,7 @@
 # The top's stages reuse the step and environment macros of flow/pnr.mk. The partitions' clock tree
 # reports give the latency behind their clk pins.
 TOP_ROUTE_COMMON = flow/corners.tcl flow/route_report.tcl flow/report.tcl flow/top_clock.tcl
-TOP_CLOCK_REPORTS = $(wildcard $(foreach level,$(PNR_LEVELS),$(BUILD_DIR)/$(level)/4_cts.clock.txt \
-	$(BUILD_DIR)/$(level)/5_1_grt.clock.txt))
+TOP_CLOCK_REPORTS = $(foreach level,$(PNR_LEVELS),$(BUILD_DIR)/$(level)/6_final.clock.txt)
 
 # CLOCK TREE
 # Register trees, the corridor trunk to the partitions' clk pins, balance, then setup and hold repair.
@@ -45,3 +44,20 @@ route-vmac: $(BUILD_DIR)/vmac/5_route.odb
 
 .PHONY: cts-vmac grt-vmac route-vmac
 .PRECIOUS: $(BUILD_DIR)/vmac/4_cts.stamp $(BUILD_DIR)/vmac/5_1_grt.stamp $(BUILD_DIR)/vmac/5_route.stamp
+
+# FINAL
+# As for the partitions (flow/final.tcl, flow/gds.py); the GDS takes the partitions' layout from their own.
+$(BUILD_DIR)/vmac/6_final.stamp: $(BUILD_DIR)/vmac/5_route.odb FORCE
+	@$(PYTHON) flow/stage_hash.py $@ $< $(call pnr_inputs,vmac) $(TOP_ROUTE_COMMON) flow/final.tcl flow/gds.py \
+		$(foreach level,$(PNR_LEVELS),$(BUILD_DIR)/$(level)/6_final.gds)
+
+$(BUILD_DIR)/vmac/6_final.odb: $(BUILD_DIR)/vmac/6_final.stamp
+	$(call pnr_step,vmac,6_1_final,IN_ODB=$(@D)/5_route.odb $(call pnr_tcl,flow/final.tcl))
+	$(call pnr_step,vmac,6_2_gds,$(KLAYOUT) -zz -r flow/gds.py -rd level=vmac -rd out_dir=$(@D))
+	@head -2 $(@D)/6_final.summary.txt
+
+final-vmac: $(BUILD_DIR)/vmac/6_final.odb
+	@true
+
+.PHONY: final-vmac
+.PRECIOUS: $(BUILD_DIR)/vmac/6_final.stamp $(BUILD_DIR)/vmac/6_final.odb

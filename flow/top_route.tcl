@@ -5,8 +5,6 @@ source flow/top_clock.tcl
 define_top_scenes
 set ::clock_tree_built 1
 load_design $::env(IN_ODB)
-source [file dirname $::env(IN_ODB)]/4_cts.latency.tcl
-use_partition_latencies ss
 set stage_start [clock seconds]
 set step $::env(ROUTE_STEP)
 
@@ -32,11 +30,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-  # Each repair sees the partitions' latency of its own corner.
   repair_timing -setup -setup_margin 10
-  use_partition_latencies ff
   repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-  use_partition_latencies ss
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $prefix.congestion_timing.rpt
@@ -77,7 +72,6 @@ if {$step eq "global"} {
 set prefix $out_dir/$stage
 report_clock_tree $prefix.clock.txt
 report_top_flops $prefix.clock.txt
-use_partition_latencies ff
 report_checks -path_delay min -scenes ff -format end -group_path_count 20 > $prefix.hold.txt
 report_checks -path_delay min -scenes ff -fields {slew cap input_pins} -digits 1 -group_path_count 3 >> $prefix.hold.txt
 report_worst_slack -min -digits 1 >> $prefix.hold.txt
