@@ -52,3 +52,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# RESERVED STATUS BITS
+# The partition interface of the plan reserves status[7:2] (0 in the base) and leaves status_clear[7:2]
+# unread; bit 2 is the place of the guard-overflow flag.
+
+[[allow]]
+what = "constant_output"
+names = ["status[2]", "status[3]", "status[4]", "status[5]", "status[6]", "status[7]"]
+reason = "reserved status bits, held at 0 in the base (partition interface, status)"
+
+[[allow]]
+what = "unread_input"
+names = ["status_clear[2]", "status_clear[3]", "status_clear[4]", "status_clear[5]", "status_clear[6]", "status_clear[7]"]
+reason = "clear pulses of the reserved status bits, unread in the base (partition interface, status_clear)"
