@@ -125,3 +125,21 @@ estimates. Each run's record gives its commit, cause and fix.
      - none
      - 1
      - 71,717 die
+   * - 010
+     - vmac_lane
+     - GDS, SIGNOFF PASS
+     - +6.4 (extracted)
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 12,127 die, 4,325 cells
+   * - 010
+     - vmac_readout
+     - GDS, SIGNOFF PASS
+     - +31.3 (extracted)
+     - 0
+     - +5.6
+     - none
+     - 0
+     - 6,524 die, 3,106 cells
