@@ -5,3 +5,10 @@ OPENROAD ?= openroad
 
 check-floorplan-%: $(BUILD_DIR)/%/3_place.odb
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit flow/check_floorplan.py $* $(or $(CHECK_ODB),$<)
+
+# TOP LAYOUT TARGETS
+# Channels, Vt mix, port edges and layers, routing layers and supply pins of the top's database.
+check-top: $(BUILD_DIR)/vmac/$(or $(CHECK_TOP_STAGE),6_final).odb
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit flow/check_top.py $<
+
+.PHONY: check-top

@@ -77,20 +77,32 @@ macros = sorted((inst for inst in insts if inst.getMaster().isBlock()), key=lamb
 rows = [rect(row.getBBox()) for row in block.getRows()]
 
 # UTILIZATION
-# The band is the plan's starting utilization plus or minus 5 points.
+# The band is the plan's starting utilization plus or minus 5 points, and holds for the placed design. Fill
+# is left out. A routed database, which has fill, gets its utilization reported, since the tree and the
+# repairs after placement add cells that the starting figure leaves out.
 start, low, high = {"vmac_lane": (0.45, 0.40, 0.50), "vmac_readout": (0.48, 0.43, 0.53)}[level]
-cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                for inst in insts if not inst.getMaster().isBlock())
+logic_cells = [inst for inst in insts if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
+routed = len(logic_cells) < len(insts) - len(macros)
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic_cells)
 keep_outs = [clip(bloat(rect(macro.getBBox()), halo), core) for macro in macros]
 free_area = (core[2] - core[0]) * (core[3] - core[1]) - union_area(keep_outs)
 utilization = cell_area / free_area
 failures = []
-if not low <= utilization <= high:
+if not routed and not low <= utilization <= high:
     failures.append(f"{100 * utilization:.1f}% outside {100 * low:.0f}% to {100 * high:.0f}%")
 if abs(settings["utilization"] - start) > 1e-6:
     failures.append(f"floorplan starts at {100 * settings['utilization']:.0f}%, the plan at {100 * start:.0f}%")
+judged = "routed, with fill, so the band is not judged" if routed else f"band {100 * low:.0f}% to {100 * high:.0f}%"
 report("utilization", failures, f"{100 * utilization:.1f}% ({cell_area / units.per_micron ** 2:.0f} um2 of cells"
-       f" over {free_area / units.per_micron ** 2:.0f} um2), band {100 * low:.0f}% to {100 * high:.0f}%")
+       f" over {free_area / units.per_micron ** 2:.0f} um2), {judged}")
+
+# VT MIX
+slvt_limit = 0.32
+standard_cells = [inst for inst in logic_cells if inst.getMaster().getType() != "CORE_WELLTAP"]
+slvt = sum(1 for inst in standard_cells if inst.getMaster().getName().endswith("_SL"))
+share = slvt / max(len(standard_cells), 1)
+failures = [f"{100 * share:.1f}% of cells are SLVT"] if share > slvt_limit else []
+report("vt mix", failures, f"SLVT {slvt} of {len(standard_cells)} cells ({100 * share:.1f}%), at most {100 * slvt_limit:.0f}%")
 
 # MACROS
 # Die or core edge counts as flush, since the macros stand one row beyond the core.

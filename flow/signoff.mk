@@ -2,8 +2,8 @@
 # `make signoff` builds every level to GDS (the partitions, their views, then the top), runs the
 # machine's signoff command on each level into build/signoff/<level>, and then the project's own checks
 # on the final layouts: flat timing of the whole hierarchy at SS and FF in both modes, the scan shift
-# simulation of every chain, the four-state reset simulation, the floorplan targets and the sum of the
-# static IR drops. It keeps going past a failure (make -k) and fails if any step failed.
+# simulation of every chain, the four-state reset simulation, the floorplan and layout targets of every
+# level and the sum of the static IR drops. It keeps going past a failure (make -k) and fails if any step failed.
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
@@ -22,6 +22,7 @@ signoff-own: signoff-build
 	$(MAKE) xcheck
 	$(MAKE) check-floorplan-vmac_lane CHECK_ODB=$(BUILD_DIR)/vmac_lane/6_final.odb
 	$(MAKE) check-floorplan-vmac_readout CHECK_ODB=$(BUILD_DIR)/vmac_readout/6_final.odb
+	$(MAKE) check-top
 
 signoff-ir: signoff-run-vmac
 	$(MAKE) ir-sum

@@ -1,0 +1,155 @@
+import os
+import re
+import sys
+
+from pnr_common import Units, open_block, read_settings
+
+if len(sys.argv) != 2:
+    sys.exit(f"usage: {os.path.basename(sys.argv[0])} ODB")
+settings = read_settings("vmac")
+db, block = open_block(sys.argv[1])
+units = Units(block)
+misses = 0
+
+
+def report(target, failures, figure):
+    global misses
+    misses += len(failures)
+    for failure in failures[:20]:
+        print(f"FAIL {target}: {failure}")
+    if len(failures) > 20:
+        print(f"FAIL {target}: and {len(failures) - 20} more")
+    if not failures:
+        print(f"PASS {target}: {figure}")
+
+
+def um(value):
+    return f"{units.um(value):.3f}"
+
+
+def base_name(name):
+    return re.sub(r"\\?\[\d+\\?\]$", "", name)
+
+
+die = block.getDieArea()
+insts = list(block.getInsts())
+
+# PARTITIONS AND CHANNELS
+channel_limit = units.dbu(12.0)
+plan = list(settings["partitions"])              # name and orientation pairs
+partitions = sorted((inst for inst in insts if inst.getMaster().getName() in ("vmac_lane", "vmac_readout")),
+                    key=lambda inst: inst.getBBox().xMin())
+failures = []
+order = [inst.getName() for inst in partitions]
+if order != plan:
+    failures.append(f"partitions from west to east are {' '.join(order)}, plan {' '.join(plan)}")
+widths = []
+for west, east in zip(partitions, partitions[1:]):
+    gap = east.getBBox().xMin() - west.getBBox().xMax()
+    widths.append(gap)
+    if gap < 0 or gap > channel_limit:
+        failures.append(f"{west.getName()} to {east.getName()} is {um(gap)} um, at most {um(channel_limit)}")
+report("channels", failures, f"{len(widths)} channels of {um(min(widths, default=0))} to {um(max(widths, default=0))} um"
+       f", at most {um(channel_limit)} um")
+
+# VT MIX
+slvt_limit = 0.32
+standard_cells = [inst for inst in insts if not inst.getMaster().isBlock()
+                  and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+slvt = sum(1 for inst in standard_cells if inst.getMaster().getName().endswith("_SL"))
+share = slvt / max(len(standard_cells), 1)
+failures = [f"{100 * share:.1f}% of cells are SLVT"] if share > slvt_limit else []
+report("vt mix", failures, f"SLVT {slvt} of {len(standard_cells)} cells ({100 * share:.1f}%), at most {100 * slvt_limit:.0f}%")
+
+# PORTS
+# Streams in on the north edge, results out on the south edge, everything else on the west edge.
+rules = [("north", r"(smp|cof)_.*"), ("south", r"res_.*"),
+         ("west", r"cmd_.*|reg_.*|clk|reg_clk|rst_n|reg_rst_n|scan_.*")]
+sides = {"west": (die.xMin(), 0), "east": (die.xMax(), 2), "south": (die.yMin(), 1), "north": (die.yMax(), 3)}
+top_layer = 7
+edge_failures, layer_failures = [], []
+signal_ports = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+for bterm in signal_ports:
+    name = bterm.getName()
+    plan_edge = next((edge for edge, pattern in rules if re.fullmatch(pattern, base_name(name))), None)
+    edges = set()
+    for pin in bterm.getBPins():
+        for shape in pin.getBoxes():
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            edges |= {edge for edge, (coordinate, side) in sides.items() if box[side] == coordinate}
+            if not 2 <= shape.getTechLayer().getRoutingLevel() <= top_layer:
+                layer_failures.append(f"{name} on {shape.getTechLayer().getName()}")
+    if plan_edge is None:
+        edge_failures.append(f"{name} has no edge in the plan")
+    elif edges != {plan_edge}:
+        edge_failures.append(f"{name} on {' and '.join(sorted(edges)) or 'no edge'}, plan {plan_edge}")
+report("port edges", edge_failures, f"{len(signal_ports)} ports on their plan edges, none on the east edge")
+report("port layers", layer_failures, f"{len(signal_ports)} ports between M2 and M{top_layer}")
+
+# ROUTING LAYERS
+# Signal and clock routes stay on M7 and below. M8 and M9 carry only the supply mesh.
+failures = []
+found = []
+levels = [int(number) for number in re.findall(r"M(\d+)", str(settings["routing_layers"]))]
+found.append(("setting routing_layers", max(levels)))
+for kind, routing_level in (("signal", block.getMaxRoutingLayer()), ("clock", block.getMaxLayerForClock())):
+    if routing_level > 0:
+        found.append((f"database {kind} layers", routing_level))
+failures += [f"{source} reach M{routing_level}" for source, routing_level in found if routing_level > top_layer]
+wired_above = set()
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    for box in net.getWire().getGeometry(False):
+        if box.getTechLayer().getRoutingLevel() > top_layer:
+            wired_above.add(net.getName())
+            break
+failures += [f"signal net {name} is routed above M{top_layer}" for name in sorted(wired_above)]
+report("routing layers", failures, ", ".join(f"{source} up to M{routing_level}" for source, routing_level in found)
+       + f", no signal wire above M{top_layer}")
+
+# SOUTH CORRIDOR
+# Horizontal signal wires inside the corridor that cross a cut under the middle of each partition, against
+# the corridor's tracks on M4 and M6. The partitions block M1 to M6 above the corridor.
+corridor_top = units.dbu(settings["south_corridor"])
+layers = {name: block.getDataBase().getTech().findLayer(name) for name in ("M4", "M6")}
+tracks = {}
+for name, layer in layers.items():
+    grid = block.findTrackGrid(layer)
+    positions = grid.getGridY() if grid else []
+    tracks[name] = sum(1 for y in positions if die.yMin() <= y <= corridor_top)
+cuts = {inst.getName(): (inst.getBBox().xMin() + inst.getBBox().xMax()) // 2 for inst in partitions}
+crossing = {cut: {name: set() for name in layers} for cut in cuts}
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    for shape in net.getWire().getGeometry(False):
+        name = shape.getTechLayer().getName()
+        if name not in layers or shape.yMax() > corridor_top:
+            continue
+        for cut, x in cuts.items():
+            if shape.xMin() <= x <= shape.xMax():
+                crossing[cut][name].add(net.getName())
+failures = []
+rows = []
+for cut in cuts:
+    used = {name: len(nets) for name, nets in crossing[cut].items()}
+    rows.append(f"{cut} {used['M4']}/{tracks['M4']} on M4, {used['M6']}/{tracks['M6']} on M6")
+    failures += [f"under {cut}, {used[name]} wires on {name} against {tracks[name]} tracks"
+                 for name in layers if used[name] > tracks[name]]
+if not any(tracks.values()):
+    failures.append("the database has no M4 or M6 track grid")
+if not any(nets for cut in crossing.values() for nets in cut.values()):
+    failures.append("no signal wire crosses the corridor, so the database holds no detailed route")
+report("south corridor", failures, "; ".join(rows))
+
+# SUPPLY PINS
+failures = []
+for supply in ("VDD", "VSS"):
+    bterm = block.findBTerm(supply)
+    layers = {shape.getTechLayer().getName() for pin in bterm.getBPins() for shape in pin.getBoxes()} if bterm else set()
+    if layers != {"M9"}:
+        failures.append(f"{supply} pins on {' '.join(sorted(layers)) or 'no layer'}, plan M9")
+report("supply pins", failures, "VDD and VSS on M9")
+
+sys.exit(1 if misses else 0)
