@@ -444,8 +444,8 @@ Derived sizes:
   and its halo. At 48% that is about 2,400 um2, or 18,000 cells.
 - The widths are set again from the measured cell area after the first
   synthesis, at the same utilizations. With ``CONTEXTS`` at 12 the lane
-  needs 148.2 um and the readout 79.5 um (run 002), so the strip is
-  728.8 x 98.2 um, 7.4:1 instead of the planned 6.1:1. The height is fixed by
+  needs 147.7 um and the readout 79.5 um (run 011), so the strip is
+  727.1 x 98.2 um, 7.4:1 instead of the planned 6.1:1. The height is fixed by
   the neighbours, so the strip grows in length only.
 - Widths are whole multiples of 0.432 um (whole sites and whole M5 tracks),
   and the south corridor is 12.096 um (a whole number of M4 and M6 pitches),
@@ -536,7 +536,7 @@ RTL freeze
 The RTL is frozen at commit 179cdb1. Later RTL changes need a reason from a
 report, a review or a failing test, and are made as ECOs once the netlist is
 frozen. At the starting utilizations of 45% (lane) and 48% (readout) the
-outlines are:
+outlines of the frozen RTL's netlist are (run 011):
 
 .. list-table::
    :header-rows: 1
@@ -546,14 +546,14 @@ outlines are:
      - height (um)
      - area (um2)
    * - ``vmac_lane`` (4 copies)
-     - 148.608
+     - 147.744
      - 82.080
-     - 12,198
+     - 12,127
    * - ``vmac_readout``
      - 79.488
      - 82.080
      - 6,524
    * - ``vmac`` (top, the whole strip)
-     - 730.512
+     - 727.056
      - 98.176
-     - 71,717
+     - 71,380

@@ -2,6 +2,7 @@ import os
 import re
 import sys
 
+import odb
 from pnr_common import Units, open_block, read_settings
 
 if len(sys.argv) != 2:
@@ -30,6 +31,18 @@ def um(value):
 def base_name(name):
     return re.sub(r"\\?\[\d+\\?\]$", "", name)
 
+
+def wire_shapes(net):
+    """(layer, shape) of every wire segment and via of a net's detailed route."""
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path, item = odb.dbWirePath(), odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            yield item.layer, item.shape
 
 die = block.getDieArea()
 insts = list(block.getInsts())
@@ -98,12 +111,10 @@ for kind, routing_level in (("signal", block.getMaxRoutingLayer()), ("clock", bl
 failures += [f"{source} reach M{routing_level}" for source, routing_level in found if routing_level > top_layer]
 wired_above = set()
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+    if net.getSigType() in ("POWER", "GROUND"):
         continue
-    for box in net.getWire().getGeometry(False):
-        if box.getTechLayer().getRoutingLevel() > top_layer:
-            wired_above.add(net.getName())
-            break
+    if any(layer.getRoutingLevel() > top_layer for layer, shape in wire_shapes(net)):
+        wired_above.add(net.getName())
 failures += [f"signal net {name} is routed above M{top_layer}" for name in sorted(wired_above)]
 report("routing layers", failures, ", ".join(f"{source} up to M{routing_level}" for source, routing_level in found)
        + f", no signal wire above M{top_layer}")
@@ -121,11 +132,11 @@ for name, layer in layers.items():
 cuts = {inst.getName(): (inst.getBBox().xMin() + inst.getBBox().xMax()) // 2 for inst in partitions}
 crossing = {cut: {name: set() for name in layers} for cut in cuts}
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+    if net.getSigType() in ("POWER", "GROUND"):
         continue
-    for shape in net.getWire().getGeometry(False):
-        name = shape.getTechLayer().getName()
-        if name not in layers or shape.yMax() > corridor_top:
+    for layer, shape in wire_shapes(net):
+        name = layer.getName()
+        if name not in layers or shape.isVia() or shape.yMax() > corridor_top:
             continue
         for cut, x in cuts.items():
             if shape.xMin() <= x <= shape.xMax():

@@ -34,11 +34,14 @@ read_sdc $::env(SDC)
 
 set stage 6_final
 report_clock_tree $prefix.clock.txt
+# The top has a path group for the register crossing, so its summary takes the worst over the groups.
 if {$level eq "vmac"} {
   report_top_flops $prefix.clock.txt
   report_partition_clocks $prefix.clock.txt
+  report_top_slack $prefix.summary.txt
+} else {
+  report_slack_summary $prefix.summary.txt
 }
-report_slack_summary $prefix.summary.txt
 report_checks -path_delay max -scenes ss -format end -group_path_count 20 > $prefix.setup_ss.txt
 report_checks -path_delay max -scenes ss -fields {slew cap input_pins} -digits 1 -group_path_count 5 >> $prefix.setup_ss.txt
 report_checks -path_delay min -scenes ff -format end -group_path_count 20 > $prefix.hold_ff.txt

@@ -76,4 +76,7 @@ for cell in stream.each_cell():
         errors += 1
 if errors:
     sys.exit(1)
-stream.write(os.path.join(folder, "6_final.gds"))
+# Without timestamps the same layout gives the same bytes, so that a rebuild leaves the GDS unchanged.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(os.path.join(folder, "6_final.gds"), save_options)

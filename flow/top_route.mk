@@ -45,14 +45,25 @@ route-vmac: $(BUILD_DIR)/vmac/5_route.odb
 .PHONY: cts-vmac grt-vmac route-vmac
 .PRECIOUS: $(BUILD_DIR)/vmac/4_cts.stamp $(BUILD_DIR)/vmac/5_1_grt.stamp $(BUILD_DIR)/vmac/5_route.stamp
 
+# ECO ON THE ROUTED TOP
+# The tree's balance and the timing repairs again on extracted wires, then an incremental route.
+$(BUILD_DIR)/vmac/5_3_eco.stamp: $(BUILD_DIR)/vmac/5_route.odb FORCE
+	@$(PYTHON) flow/stage_hash.py $@ $< $(call pnr_inputs,vmac) $(TOP_ROUTE_COMMON) $(TOP_CLOCK_REPORTS) \
+		flow/top_eco.tcl
+
+$(BUILD_DIR)/vmac/5_3_eco.odb: $(BUILD_DIR)/vmac/5_3_eco.stamp
+	$(call pnr_step,vmac,5_3_eco,IN_ODB=$(@D)/5_route.odb $(call pnr_tcl,flow/top_eco.tcl))
+	@cat $(@D)/5_3_eco.txt
+	@grep -E "^\[INFO DRT-0199\]" $(@D)/5_3_eco.log | tail -1
+
 # FINAL
 # As for the partitions (flow/final.tcl, flow/gds.py); the GDS takes the partitions' layout from their own.
-$(BUILD_DIR)/vmac/6_final.stamp: $(BUILD_DIR)/vmac/5_route.odb FORCE
+$(BUILD_DIR)/vmac/6_final.stamp: $(BUILD_DIR)/vmac/5_3_eco.odb FORCE
 	@$(PYTHON) flow/stage_hash.py $@ $< $(call pnr_inputs,vmac) $(TOP_ROUTE_COMMON) flow/final.tcl flow/gds.py \
 		$(foreach level,$(PNR_LEVELS),$(BUILD_DIR)/$(level)/6_final.gds)
 
 $(BUILD_DIR)/vmac/6_final.odb: $(BUILD_DIR)/vmac/6_final.stamp
-	$(call pnr_step,vmac,6_1_final,IN_ODB=$(@D)/5_route.odb $(call pnr_tcl,flow/final.tcl))
+	$(call pnr_step,vmac,6_1_final,IN_ODB=$(@D)/5_3_eco.odb $(call pnr_tcl,flow/final.tcl))
 	$(call pnr_step,vmac,6_2_gds,$(KLAYOUT) -zz -r flow/gds.py -rd level=vmac -rd out_dir=$(@D))
 	@head -2 $(@D)/6_final.summary.txt
 
@@ -60,4 +71,5 @@ final-vmac: $(BUILD_DIR)/vmac/6_final.odb
 	@true
 
 .PHONY: final-vmac
-.PRECIOUS: $(BUILD_DIR)/vmac/6_final.stamp $(BUILD_DIR)/vmac/6_final.odb
+.PRECIOUS: $(BUILD_DIR)/vmac/5_3_eco.stamp $(BUILD_DIR)/vmac/5_3_eco.odb $(BUILD_DIR)/vmac/6_final.stamp \
+	$(BUILD_DIR)/vmac/6_final.odb
