@@ -91,23 +91,31 @@ def operands(chunk, position):
     raise ValueError(f"no operands for {chunk} << {position}")
 
 
+# An 11-bit chunk at place 68 or below is one product (exponents up to 30 + 30), so larger
+# values are built from several top products.
+TOP_PLACE = 68
+
+
 def terms(value):
     sign = -1 if value < 0 else 1
     rest = abs(value)
     found = []
     while rest:
-        position = max(0, rest.bit_length() - 11)
-        chunk = rest >> position
+        position = min(max(0, rest.bit_length() - 11), TOP_PLACE)
+        chunk = min(rest >> position, 0x7FF)
         found.append(operands(sign * chunk, position))
         rest -= chunk << position
     return found
 
 
-def target_beats(rng, slot, real, imag, spread=0):
+def target_beats(rng, slot, real, imag, spread=0, even=False):
     """Beats for one slot whose four-lane sum is exactly real + j imag."""
     parts = []
     for total in (real, imag):
-        others = [rng.randrange(-spread, spread + 1) if spread else 0 for _ in range(3)]
+        if even:
+            others = [total // 4] * 3
+        else:
+            others = [rng.randrange(-spread, spread + 1) if spread else 0 for _ in range(3)]
         parts.append([total - sum(others)] + others)
     lane_terms = []
     for lane in range(4):
@@ -380,6 +388,32 @@ def tokens():
     case.fill(6, 4)
     for slot in range(CONTEXTS):
         case.read(slot, clear=1)
+
+    # A FILL of every context in the slot of the next packet's first beat. The READs ahead of
+    # each group hold the commands back, so that the samples of both packets wait in the FIFO
+    # and the FILL meets the beat. Subnormal operands keep every sum exact in FP32, so that an
+    # error in the low bits of a context shows, and negative sums set the high bits.
+    def subnormal(rng):
+        return fp16(rng.getrandbits(1), 0, rng.getrandbits(10))
+
+    def small_beats(slots, length):
+        return [(random_lanes(rng, subnormal), rng.choice(slots)) for _ in range(length)]
+
+    slots = list(range(CONTEXTS))
+    first_word = 16
+    case.load(1, [random_lanes(rng, subnormal) for _ in range(BANK_SIZE)])
+    case.mac(1, rng.randrange(BANK_SIZE), [(random_lanes(rng, subnormal), slot) for slot in slots * 3])
+    for slot in slots:
+        case.spill(slot, first_word + slot)
+    for slot in slots * 2:
+        for other in slots:
+            case.read(other)
+        rest = [other for other in slots if other != slot]
+        case.mac(1, rng.randrange(BANK_SIZE), small_beats(rest, 3))
+        case.fill(slot, first_word + rng.randrange(CONTEXTS))
+        case.mac(1, rng.randrange(BANK_SIZE), [(random_lanes(rng, subnormal), slot)] + small_beats(rest, 1))
+    for slot in range(CONTEXTS):
+        case.read(slot, clear=1)
     return case
 
 
@@ -585,6 +619,33 @@ def errors():
         case.mac(0, rng.randrange(BANK_SIZE), beats)
         case.read(6)
     case.read(6, clear=1)
+
+    # Leading one at every place up to 86, as a power of two and with random lower bits, in both
+    # signs. The four places under the leading one stay clear, so that the leading-zero tree also
+    # meets an empty neighbour group. A sum of -(m + 1) has the leading one of its complement
+    # where m has it.
+    case.clear_all()
+    places = 87
+    targets = []
+    for place in range(places):
+        other = (place + places // 2) % places
+        lower = [rng.getrandbits(max(bit - 4, 0)) if bit else 0 for bit in (place, other)]
+        targets += [(1 << place, -((1 << other) + lower[1]) - 1),
+                    (-((1 << place) + lower[0]) - 1, 1 << other),
+                    (-(1 << place), (1 << other) + lower[1]),
+                    ((1 << place) + lower[0], -(1 << other))]
+
+    # Targets and beats come in random order, so that every context holds a value while the
+    # others add.
+    rng.shuffle(targets)
+    for start in range(0, len(targets), CONTEXTS):
+        pairs = []
+        for slot, (real, imag) in enumerate(targets[start:start + CONTEXTS]):
+            pairs += target_beats(rng, slot, real, imag, even=True)
+        rng.shuffle(pairs)
+        case.mac_pairs(1, pairs)
+        for slot in range(CONTEXTS):
+            case.read(slot, clear=1)
     return case
 
 
@@ -625,7 +686,10 @@ def post_reset():
 
 # STATUS PROBES
 # One-beat MAC packets, each followed by a READ of its context, for reads of
-# STATUS while a READ is in flight.
+# STATUS while a READ is in flight. Every eighth probe from the fourth also
+# keeps its sum in a spill word, and four probes later a SPILL of the cleared
+# context and a FILL of the same word come first. Both reach an idle hub back
+# to back, so the FILL must wait for the SPILL's write.
 
 def status():
     case = Case(1010)
@@ -633,7 +697,13 @@ def status():
     case.clear(0)
     case.load(0, [random_lanes(rng) for _ in range(2)])
     for index in range(32):
+        word = index // 8
+        if index % 8 == 0 and index > 0:
+            case.spill(0, word - 1)
+            case.fill(0, word - 1)
         case.mac(0, index % 2, [(random_lanes(rng), 0)])
+        if index % 8 == 4:
+            case.spill(0, word)
         case.read(0, clear=1, channel=index)
     return case
 
