@@ -255,7 +255,8 @@ takes one sample beat per cycle, which is 4 complex MACs per cycle, as long
 as the token commands between two ``MAC`` packets use their contexts in the
 order in which the next packet's beats first use them, no ``FILL`` follows a
 ``SPILL`` within three token commands, and there is on average at most one
-command per sample beat. ``READ`` commands give one result per cycle.
+command per sample beat. ``READ`` commands give one result per cycle, and
+results waiting in the queue leave one per cycle while ``res_ready`` is high.
 
 The readout latency of a ``READ`` counts from its reference cycle to the
 cycle in which its result has ``res_valid`` high, with ``res_ready`` high
