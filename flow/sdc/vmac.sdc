@@ -73,10 +73,11 @@ port_budget $reg_clk_arrival 4500 {reg_req reg_we reg_addr* reg_wdata* reg_ack r
 
 # SCAN
 # Chain 11 shifts on reg_clk and the others on clk. Each pin gets 20% of the period of its chain's clock,
-# which is 2000 ps on clk while shifting, since both clocks then run at 10000 ps.
+# which is 2000 ps while shifting, since both clocks then run at 10000 ps. Chain 11's pins stay on reg_clk in
+# both modes: timed against clk while shifting, its output failed hold by 211 ps in flat timing (run 011).
 for {set chain 0} {$chain < 12} {incr chain} {
   set pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-  if {$mode eq "func" && $chain == 11} {
+  if {$chain == 11} {
     port_budget $reg_clk_arrival [expr {0.20 * $register_period}] $pins
   } else {
     port_budget $clk_arrival [expr {0.20 * $core_period}] $pins

@@ -103,14 +103,44 @@ foreach level $levels {
   }
 }
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set unannotated 0
 set partial 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-if {$all_extracted && $unannotated + $partial > 0} {
-  fail "$unannotated drivers unannotated and $partial partially, with every level extracted"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no driver counts"
+}
+
+# A driver whose net has no load, such as an unread SRAM bit, a dummy clock load or an unread input, has
+# no wire to annotate, so only loaded drivers count.
+set loaded {}
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set object [get_pins -quiet $name]
+  if {$object ne ""} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    lappend loaded $name
+    continue
+  }
+  set loads {}
+  if {$net ne ""} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
+                 [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  }
+  if {[llength $loads]} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
+}
+puts "parasitics: $unannotated drivers unannotated ($unloaded of them without a load), $partial partially"
+if {$all_extracted && [llength $loaded] + $partial > 0} {
+  fail "[llength $loaded] loaded drivers unannotated (first: [lrange $loaded 0 4]) and $partial partially, with every level extracted"
 }
 
 # CLOCKS
