@@ -58,7 +58,9 @@ come from later reviews of the changed plan.
      - The far lanes' buses cross the near lanes through a buffered
        feedthrough in the lane master. The corridor keeps about 160 wires.
      - top-level global route with no overflow and 100 to 140 long wires in
-       the corridor (run 005)
+       the corridor (run 005); the routed top has no overflow and at most 166
+       wires in the corridor, 128 on M4 and 38 on M6 under the readout,
+       against 252 and 189 tracks (run 011, ``make check-top``)
    * - R6
      - At the lane's 0.135 um2 a cell the readout needs about 5,350 um2, not
        52 x 82 um, before the sideband array.
@@ -66,7 +68,9 @@ come from later reviews of the changed plan.
      - Readout about 66 x 82 um and strip about 602 x 98 um. Partitions are
        resized to the measured area after the first synthesis.
      - first synthesis of every level (run 001), utilization of the first
-       placement (run 002)
+       placement (run 002); routed, the lane is 147.744 x 82.080 um at 51.0%
+       and the readout 79.488 x 82.080 um at 51.6% (run 010), and the strip
+       727.056 x 98.176 um (run 011)
    * - R7
      - At about 2 W/mm2 in a lane, the top's drop alone is 1.6% or more,
        over a top share of 1.5%, while a block's own drop is about 0.2%.
