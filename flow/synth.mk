@@ -12,6 +12,10 @@ SYNTH_MACRO_LIBS = $(foreach macro,$(SYNTH_MACROS),$(SYNTH_LIB_DIR)/$(macro).lib
 SYNTH_BLACKBOXES_vmac = vmac_lane vmac_readout
 synth_rtl_files = $(PYTHON) flow/rtl_files.py $(1)
 
+# The top's corridor registers, one copy for each lane.
+SYNTH_KEEP_REGISTERS_vmac = smp_push cof_push mac_valid mac_acc cof_write tok_valid mac_slot mac_bank mac_addr \
+	cof_bank cof_addr cof_last tok_op tok_slot tok_clear tok_word bc_mac_valid beat_issued relay_beat_issued
+
 # MAPPING
 # DFFHQx4 has no scan twin, and no scan flop has an asynchronous reset. The fractional-drive cells stay out,
 # as in placement.
@@ -26,6 +30,7 @@ synth_environment = \
 	DESIGN=$(1) \
 	RESULT_DIR=$(BUILD_DIR)/$(1) \
 	BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	KEEP_REGISTERS="$(SYNTH_KEEP_REGISTERS_$(1))" \
 	LOGIC_LIBS="$(SYNTH_LOGIC_LIBS)" \
 	FLOP_LIB="$(SYNTH_FLOP_LIB)" \
 	MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
@@ -47,7 +52,7 @@ SYNTH_SCRIPTS = flow/synth/synth.tcl flow/synth/clock_gate_map.v flow/synth/abc_
 
 $(BUILD_DIR)/%/1_synth.stamp: FORCE
 	@files=$$($(call synth_rtl_files,$*)) && \
-	$(PYTHON) flow/stage_hash.py $@ $$files $(SYNTH_SCRIPTS) $(call synth_settings,BLACKBOXES_$* $(SYNTH_SETTINGS))
+	$(PYTHON) flow/stage_hash.py $@ $$files $(SYNTH_SCRIPTS) $(call synth_settings,BLACKBOXES_$* KEEP_REGISTERS_$* $(SYNTH_SETTINGS))
 
 $(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/1_synth.stamp
 	@echo "$*: synthesis"

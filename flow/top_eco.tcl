@@ -70,6 +70,59 @@ foreach name [lrange $stages 0 [expr {$removals - 1}]] {
 }
 puts $report "removed $removals of [llength $stages] root stages"
 
+# LEAF SPLITS
+# The corridor's flops lie in long rows, and some leaf nets of the register tree reach over 100 um along
+# them, which breaks the clock-pin slew limit (over 60 ps at TT, run 011). The sinks of each such net are
+# grouped along x into spans of at most 30 um, and every group after the first gets a copy of the leaf
+# buffer at its centre, fed by the leaf buffer's own input net.
+set span_limit [ord::microns_to_dbu 30.0]
+set splits 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$net getTermBBox] dx] <= $span_limit} continue
+  set leaf [$driver getInst]
+  set feed [[$leaf findITerm A] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $span_limit} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group [lrange $groups 1 end] {
+    incr splits
+    set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$splits]
+    set copy_net [odb::dbNet_create $block clknet_split_$splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $copy_net
+    set x_sum 0
+    set y_sum 0
+    foreach sink $group {
+      lassign $sink x y iterm
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $copy setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts $report "leaf nets split into $splits more leaves"
+detailed_placement
+
 # CONSTRAINTS AGAIN
 # Port budgets count from the mean arrival at the port registers, which has moved.
 read_sdc $::env(SDC)
@@ -77,6 +130,7 @@ puts $report [format "after: top flops at SS %.1f ps, partition flops %.1f ps" [
 
 # TIMING REPAIR ON EXTRACTED WIRES
 # Nets that change here keep their extracted parasitics until they are routed again.
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set_dont_touch [get_cells {clkbuf_trunk_* clkbuf_partition_* clkbuf_root_*}]
 repair_timing -setup -setup_margin 10
@@ -103,9 +157,26 @@ detailed_route \
   -verbose 1
 
 # FILL AND SUPPLIES
+# global_connect leaves the dont_touch trunk and root stages of the tree stage alone, so their supply pins
+# are joined here.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [$iterm getSigType]
+    if {$kind in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm connect [dict get $supplies $kind]
+      $inst setDoNotTouch $held
+      incr joined
+    }
+  }
+}
+puts $report "supply pins joined by hand: $joined"
 
 puts $report [format "stage run time %d s" [expr {[clock seconds] - $stage_start}]]
 close $report

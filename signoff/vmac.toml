@@ -85,3 +85,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# UNREAD INPUTS
+# The interface note gives these bits no meaning in the base.
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_channel[*]", "cof_channel[*]"]
+reason = "the channel fields of the command and coefficient streams are ignored (interface note, ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["smp_channel[4]", "smp_channel[5]", "smp_channel[6]", "smp_channel[7]"]
+reason = "smp_channel[6:4] are ignored and [7] is reserved for blanked samples (interface note, ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so bits [1:0] are ignored (interface note, ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]",
+         "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[25]", "cmd_data[26]",
+         "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[38]",
+         "cmd_data[39]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]",
+         "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "command bits that no opcode defines (interface note, command encodings)"

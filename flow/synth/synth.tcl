@@ -19,6 +19,16 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# REGISTER COPIES
+# Registers that the RTL copies on purpose, such as the top's corridor registers for each lane, would be
+# merged by synthesis into one copy, which then has no partner in the RTL and drives every lane alone.
+if {$::env(KEEP_REGISTERS) ne ""} {
+  yosys proc
+  foreach register $::env(KEEP_REGISTERS) {
+    setattr -set keep 1 w:$register %ci1:+\$dff\[Q\] t:\$dff %i
+  }
+}
+
 # GENERIC
 # No ABC and no adder map here. ABC maps once, later, for delay with the kit's LVT and SLVT cells.
 synth -top $top -flatten -noabc -booth
