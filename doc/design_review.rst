@@ -76,7 +76,9 @@ come from later reviews of the changed plan.
        over a top share of 1.5%, while a block's own drop is about 0.2%.
      - serious
      - IR limit shared as 0.5% per partition and 2.0% for the top.
-     - sign-off ``ir`` at each level and the sum of the levels' worst drops
+     - sign-off ``ir`` at each level and the sum of the levels' worst drops:
+       lane 0.34% and readout 0.31% (run 010); the top's check could not
+       run (run 011), so the sum is open
    * - R8
      - ``CONTEXTS`` raised to 12 only to reach the cell estimate makes the
        accumulate multiplexer 14 inputs wide.
@@ -106,7 +108,9 @@ come from later reviews of the changed plan.
        and leave nothing for uncertainty and OCV (about 80 ps).
      - minor
      - The top route is budgeted at about 330 ps after uncertainty and OCV.
-     - flat timing across the levels at SS and FF
+     - flat timing across the levels at SS and FF: setup +9.25 ps, the
+       feedthrough +303.67 ps and the broadcast +155.38 ps at SS; hold at FF
+       misses by 20.57 ps at the top's input-port registers (run 011)
    * - R12
      - A master holds ``reg_req`` for a read, and ``rst_n`` alone is pulsed
        before the acknowledge. The master cannot see the core reset, so a

@@ -143,3 +143,30 @@ estimates. Each run's record gives its commit, cause and fix.
      - none
      - 0
      - 6,524 die, 3,106 cells
+   * - 011
+     - vmac
+     - GDS, SIGNOFF FAIL (7 checks)
+     - +16.2 (extracted, after the ECO)
+     - 0
+     - +6.5
+     - none
+     - 14,028 V6 spacing
+     - 71,379 die, 1,195 cells
+   * - 011
+     - all levels, flat
+     - final databases, extracted
+     - +9.25
+     - 0
+     - -20.57
+     - 
+     - 
+     - 
+   * - 012
+     - all levels
+     - testbench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -8,70 +8,85 @@ and queues it on the result stream. The block is implemented in ASAP7 at 983.04 
 corner (0.63 V, 100 C), as a strip of four lane partitions and a readout partition under a top level, with
 13 SRAMs.
 
-![Top-level placement](runs/vmac_place.png)
+![Routed top level, run 011](runs/vmac_route.png)
 
 The specification is in `doc/plan.rst` (structure, pipeline, floorplan, clocking) and
 `doc/interface.rst` (ports, commands, registers, resets), the review of the plan in
 `doc/design_review.rst`, and the record of every run that decided something in `runs/`.
 
-## Targets and results
+## Status
 
-The design is **not signed off**: every level has been placed at the target clock, and both partitions
-have clock trees and global routes that meet setup and hold (run 008), but no level has a clean detailed
-route, a GDS or a whole `signoff run` yet. Figures name the run and commit that made them; runs
-are described in `runs/`.
+The design is **not signed off**. Both partitions give SIGNOFF PASS (run 010, repeated at 3b1f982 with the
+final testbench). Every level has a routed database, a GDS and a whole `signoff run` in both modes at SS, TT
+and FF. The top's run (run 011, built at 0a44f8f) gives SIGNOFF FAIL on
+rtl, structure, grid, ir, drc, clocks and electrical, and passes the other 22 checks, setup and hold among
+them. Commit b474eb9 carries fixes for five of those seven; its top build and sign-off run are the next work.
+
+Figures name the run and commit that made them; runs are described in `runs/`.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS (0.63 V, 100 C) | 1017.25 ps | after clock tree and global route: lane +15.5 ps, readout +29.8 ps; top after its clock tree and global route -1.9 ps (TNS -2.9 ps, scratch build against the partitions' placement abstracts); flat, placed, estimated wires +40.48 ps | runs 008, 009, 007 |
-| hold at FF | 8 ps uncertainty | lane +10.0 ps, readout +10.1 ps after the tree and repair; flat placed design -18.94 ps before hold repair | runs 008, 007 |
-| throughput | 4 complex MACs per cycle | 4.0 (testbench run `workload`) | signoff bench, 1a66378 |
-| readout rate | 1 result per cycle | 1.0 | signoff bench, 1a66378 |
-| readout latency | at most 20 cycles | 18 | signoff bench, 1a66378 |
-| cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,235 / 18,376 / 6,537 at synthesis (buffers and ties aside); 25,315 / 19,635 / 7,595 placed | runs 001, 004, 005 |
+| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +6.4 ps, readout +31.3 ps, top +16.2 ps; flat, extracted, every level +9.25 ps | runs 010, 011 |
+| hold at FF, sign-off | 8 ps uncertainty | lane +7.0 ps, readout +5.6 ps, top +6.5 ps; flat -20.57 ps (see open items) | runs 010, 011 |
+| throughput | 4 complex MACs per cycle | 4.0 (testbench run `workload`) | signoff bench, 3b1f982 |
+| readout rate | 1 result per cycle | 1.0 | signoff bench, 3b1f982 |
+| readout latency | at most 20 cycles | 18 | signoff bench, 3b1f982 |
+| cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,537 logic cells at synthesis; 28,468 / 20,955 / 8,361 placed after routing | runs 010, 011 |
 | SRAMs | 13 | 13 (8 coefficient banks, 4 spill, 1 result queue) | design |
-| starting utilization, lane / readout | 45% / 48% | 45.6% / 48.3% | runs 004, 002 |
-| channels between partitions | at most 12 um | 10 um | run 005 |
-| outline | strip of about 6:1 | 730.5 x 98.2 um (7.4:1), lanes 148.6 um, readout 79.5 um | run 005 (open, see status) |
-| SLVT share | at most 32% of cells | lane 9.4%, readout 4.3%, top 6.6% (placed) | runs 004, 002, 005 |
-| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | placement estimates: lane 0.29%, readout 0.35%; top not analysed | run 002 |
-| routing layers | partitions M1 to M6, top M1 to M7 | partitions set to M2 to M6, supply pins on M6 (floorplan check); top trial route on M2 to M7 | runs 003, 005 |
-| coverage | 90% lines and branches | 100% lines (732), 100% branches (283) | signoff coverage, 1a66378 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | signoff mutants, 3d346b5 |
+| starting utilization, lane / readout | 45% / 48% | 45.7% / 48.3% placed; 51.0% / 51.6% routed (fill left out) | runs 010, 002 |
+| channels between partitions | at most 12 um | 10.032 to 10.056 um | run 011 (`make check-top`) |
+| outline | strip of about 6:1 | 727.056 x 98.176 um (7.4:1), lanes 147.744 um, readout 79.488 um | run 011 (open, see below) |
+| SLVT share | at most 32% of cells | lane 6.0%, readout 4.0%, top 6.1% (routed) | runs 010, 011 |
+| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.34%, readout 0.31%, top not measured (its IR check could not run, see below); no sum yet | runs 010, 011 |
+| routing layers | partitions M1 to M6, top M1 to M7 | partitions M2 to M6, supply pins on M6; top M2 to M7, supply pins on M9, no signal wire above M7 | runs 010, 011 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | signoff coverage, 3b1f982 |
+| mutants | 85% of 30, 70% of 20 in control | lane 30/30 and 90%, readout 30/30 and 95% | signoff mutants, 3b1f982 (run 012) |
 
-## Status
-
-The RTL is frozen at commit 179cdb1 (`doc/plan.rst`, RTL freeze). The die outlines at the starting
-utilizations are 148.608 x 82.080 um for each lane, 79.488 x 82.080 um for the readout and
-730.512 x 98.176 um for the whole strip.
-
+The RTL is frozen at commit 179cdb1 (`doc/plan.rst`, RTL freeze). The die outlines that the frozen RTL's
+netlist gives at the starting utilizations are 147.744 x 82.080 um for each lane, 79.488 x 82.080 um for
+the readout and 727.056 x 98.176 um for the whole strip.
 
 Closed: the specification and its review, the reference model and test cases, the RTL of every unit,
-the testbench (all twelve runs pass, with coverage and mutants), synthesis of every level, and placement
-of every level at 1017.25 ps within 5% of the period.
+the testbench (twelve runs, with coverage and mutants, and stimulus for every survivor that the ports can
+show), every level routed to GDS with its views, SIGNOFF PASS on both partitions, the top's ECO on its routed
+database, and the project's own checks under make.
 
-Open (each stands in `signoff/pending` where the sign-off command judges it):
+Open (each stands in `signoff/pending`):
 
-- detailed routing: the partitions' routes did not converge in this session (readout stuck near 10,000
-  violations, mostly M2 rect-only and end-of-line rules; run 008), so there is no GDS, no final view and no
-  whole `signoff run` of any level, and nothing is signed off;
-- the top's clock tree and routes exist only in a scratch build (run 009: -1.9 ps at SS, one DRC marker),
-  timed against placement abstracts;
-- the strip is 7.4:1 instead of about 6:1, because the lane needs 148.6 um at 45% with 12 contexts;
+- the top's sign-off misses of run 011: rtl (synthesis merged the lanes' corridor register copies), structure
+  (51 unread inputs not yet listed), grid and ir (74 supply pins of the dont_touch clock trunk on no net),
+  electrical (37 pins over the 0.32 ns slew limit at SS), clocks (clock-pin slew 102.5 ps at TT against 60 ps
+  on corridor leaf nets up to 150 um long, and 2 port registers 68.7 ps from the mean against 50.9 ps) and drc
+  (14,028 V6 spacing markers in the top's M2-to-M7 via stacks). b474eb9 addresses the first five; a scratch
+  run of its ECO still had 4 slew misses, clock-pin slew of 101.8 ps and hold -10.5 ps at FF, so more clock
+  tree work is needed. The V6 fix is a cut pitch in `flow/pdn.tcl`, which every level's floorplan reads, so
+  it waits for the next rebuild of all levels;
+- flat timing: hold at FF misses by 20.57 ps at top input-port registers and by up to 2.46 ps at lane stream
+  registers, because the flat design's mean clock arrival (over the partitions' flops too) lies about 60 ps
+  ahead of the top's own; setup passes with +9.25 ps (run 011);
+- the sum of the IR drops, which needs the top's IR figure;
+- a new synthesis of the lane from the same inputs gives a netlist that differs from the one the signed-off
+  lane was built from (same 25,542 cells), so `make signoff` would rebuild the lane and need a new sign-off
+  run of it; the cause is not found;
+- the strip is 7.4:1 instead of about 6:1, because the lane needs 147.7 um at 45% with 12 contexts;
 - the locked planned cell counts are twice the specification's estimates (46,000, 36,000 and 20,000);
-- the partitions do not buffer `scan_en` inside, so their pin loads (5.7 and 4.5 pF) would fail the top's
-  electrical check;
-- synthesis merges the per-lane corridor copies of 38 broadcast data bits (they meet timing with +401 ps);
-- three mutation survivors remain in the register crossing and the hub; they change nothing that the
-  interface note promises for resets of at least 80 ns or within the latency limit;
+- two mutation survivors that no check written from the specification can fail (a token path that adds one
+  cycle within the latency limit, and a rounding pair that needs sums of 2^100), listed in run 012;
 - a READ behind four waiting LOAD commands exceeds the latency limit; the interface note excludes that
   case (review row R24).
 
-Own checks, each seen to fail on a bad input: `make xcheck` (four-state reset simulation in Icarus),
-`make check-floorplan-<level>` (utilization, macros, pins, layers, scan chains, taps), the CI constraint
-and supply checks (run 003), `make scan-sim-vmac` (all 12 chains shift, run 006), `make flat-timing` (flat
-timing across the levels, run 007; it fails today on hold before repair) and `make ir-sum` (fails today:
-the top has no IR figure).
+## Checks of our own
+
+Each was seen to fail on a bad input.
+
+| target | checks | last result |
+|---|---|---|
+| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs |
+| `make scan-sim-<level>` | every chain shifted through the gate netlist of the database (`SCAN_STAGE=6_final` for the final one) | pass, all 12 top chains and the partitions' 2 each (run 011) |
+| `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass on the placed and the final databases |
+| `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass on the final database (run 011) |
+| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup passes (+9.25 ps at SS); hold at FF fails (-20.57 ps), run 011 |
+| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | fails: no IR figure of the top yet |
 
 ## Test command
 
@@ -82,14 +97,17 @@ lock,design,bench,coverage,mutants` on every level, the flow of the lane through
 constraint, supply and floorplan checks, and `signoff run --early` on every level. `.ci/run` installs what
 the machine image lacks and calls it.
 
-Other targets: `make synth`, `make place` (partitions), `make place-vmac` (top), `make xcheck`,
-`make check-floorplan-vmac_lane`. Stages are redone when the content of their inputs changes. Build
-results go to `build/`, which may be a link to a cache folder.
+`make signoff` rebuilds every level from a clean checkout to GDS (partitions, their views, the top and its
+ECO), runs `signoff run` on each level and then the checks of our own; it takes about four hours on 8
+threads. Other targets: `make synth`, `make place`, `make route` (partitions to GDS and views),
+`make final-vmac` (the top to GDS), `make check-top`, `make flat-timing`, `make ir-sum`. Stages are redone
+when the content of their inputs changes, and runs are pinned at 8 threads (`THREADS`). Build results go to
+`build/`, which may be a link to a cache folder.
 
 ## Tools
 
 - the `signoff` command (version 1.6d), which is the project's sign-off;
-- OpenROAD 26Q2 and Yosys 0.69 (with its built-in `read_slang`), Verilator 5.046, Icarus Verilog 13,
-  KLayout 0.30, Python 3.11 (standard library only);
+- OpenROAD 26Q2 and Yosys 0.69 (with its built-in `read_slang`), OpenSTA, Verilator 5.046, Icarus
+  Verilog 13, KLayout 0.30, Python 3.11 (standard library only);
 - the ASAP7 platform of OpenROAD-flow-scripts, read in place from `$FLOW_HOME/platforms/asap7`
   (`FLOW_HOME` defaults to `/opt/orfs/flow`).
