@@ -170,3 +170,12 @@ estimates. Each run's record gives its commit, cause and fix.
      - 
      - 
      - 
+   * - 013
+     - vmac
+     - GDS, SIGNOFF FAIL (9 checks)
+     - -76.6 (extracted)
+     - -231.4
+     - -15.7
+     - none
+     - 12,840 V6 spacing
+     - 71,379 die, 1,285 cells
