@@ -3,6 +3,7 @@ import re
 import sys
 from collections import defaultdict
 
+from check_common import Checks, base_name
 from pnr_common import Units, open_block, read_settings
 
 if len(sys.argv) != 3:
@@ -14,18 +15,8 @@ settings = read_settings(level)
 db, block = open_block(odb_path)
 units = Units(block)
 halo = units.dbu(settings["macro_halo"])
-misses = 0
-
-
-def report(target, failures, figure):
-    global misses
-    misses += len(failures)
-    for failure in failures[:20]:
-        print(f"FAIL {target}: {failure}")
-    if len(failures) > 20:
-        print(f"FAIL {target}: and {len(failures) - 20} more")
-    if not failures:
-        print(f"PASS {target}: {figure}")
+checks = Checks()
+report = checks.report
 
 
 def rect(box):
@@ -65,9 +56,6 @@ def union_area(boxes):
 
 sides = {"west": 0, "south": 1, "east": 2, "north": 3}
 
-
-def base_name(name):
-    return re.sub(r"\\?\[\d+\\?\]$", "", name)
 
 
 die = rect(block.getDieArea())
@@ -384,4 +372,4 @@ for row in rows:
         failures.append(f"row at y {um(row[1])} x {um(row[0])} to {um(row[2])} leaves {um(reach)} um to a tap")
 report("tap spacing", failures, f"every row point within {um(worst)} um of a tap, kit distance {um(distance)} um")
 
-sys.exit(1 if misses else 0)
+sys.exit(1 if checks.misses else 0)

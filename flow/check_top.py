@@ -3,6 +3,7 @@ import re
 import sys
 
 import odb
+from check_common import Checks, base_name
 from pnr_common import Units, open_block, read_settings
 
 if len(sys.argv) != 2:
@@ -10,26 +11,13 @@ if len(sys.argv) != 2:
 settings = read_settings("vmac")
 db, block = open_block(sys.argv[1])
 units = Units(block)
-misses = 0
-
-
-def report(target, failures, figure):
-    global misses
-    misses += len(failures)
-    for failure in failures[:20]:
-        print(f"FAIL {target}: {failure}")
-    if len(failures) > 20:
-        print(f"FAIL {target}: and {len(failures) - 20} more")
-    if not failures:
-        print(f"PASS {target}: {figure}")
+checks = Checks()
+report = checks.report
 
 
 def um(value):
     return f"{units.um(value):.3f}"
 
-
-def base_name(name):
-    return re.sub(r"\\?\[\d+\\?\]$", "", name)
 
 
 def wire_shapes(net):
@@ -163,4 +151,4 @@ for supply in ("VDD", "VSS"):
         failures.append(f"{supply} pins on {' '.join(sorted(layers)) or 'no layer'}, plan M9")
 report("supply pins", failures, "VDD and VSS on M9")
 
-sys.exit(1 if misses else 0)
+sys.exit(1 if checks.misses else 0)
