@@ -15,9 +15,9 @@ include flow/scan.mk
 include flow/flat.mk
 include flow/route.mk
 include flow/top_route.mk
+include flow/eco.mk
 include flow/signoff.mk
 include flow/ci.mk
-include flow/eco.mk
 include flow/handoff.mk
 
 FORCE:

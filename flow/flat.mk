@@ -3,13 +3,15 @@
 # Placed stages have ideal wires, or wires estimated from the placement with FLAT_WIRES = estimated.
 OPENROAD ?= openroad
 STA ?= sta
-FLAT_DIR = $(BUILD_DIR)/flat
+FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_LEVELS = vmac vmac_lane vmac_readout
 FLAT_STAGE ?= 3_place
 FLAT_STAGE_vmac ?= $(FLAT_STAGE)
 FLAT_STAGE_vmac_lane ?= $(FLAT_STAGE)
 FLAT_STAGE_vmac_readout ?= $(FLAT_STAGE)
 FLAT_WIRES ?= ideal
+# FLAT_ODB_<level> names another database of the level, such as an ECO revision's, at that stage.
+$(foreach level,vmac vmac_lane vmac_readout,$(eval FLAT_ODB_$(level) ?= $$(BUILD_DIR)/$(level)/$$(FLAT_STAGE_$(level)).odb))
 FLAT_SDC ?= flow/sdc/vmac.sdc
 FLAT_RUNS = func_ss func_ff shift_ss shift_ff
 
@@ -18,12 +20,13 @@ flat_parasitics = $(if $(filter 5_route 6_final,$(FLAT_STAGE_$(1))),extracted,$(
 # NETLISTS AND PARASITICS
 # The databases are read, never made here: other targets own them.
 $(FLAT_LEVELS:%=$(FLAT_DIR)/%.stamp): $(FLAT_DIR)/%.stamp: FORCE
-	@$(PYTHON) flow/stage_hash.py $@ $(BUILD_DIR)/$*/$(FLAT_STAGE_$*).odb tests/flat/export.tcl \
+	@$(PYTHON) flow/stage_hash.py $@ $(FLAT_ODB_$*) tests/flat/export.tcl \
 	--setting stage=$(FLAT_STAGE_$*) --setting parasitics=$(call flat_parasitics,$*)
 
 $(FLAT_LEVELS:%=$(FLAT_DIR)/%.v): $(FLAT_DIR)/%.v: $(FLAT_DIR)/%.stamp
-	@echo "flat: $* from $(FLAT_STAGE_$*).odb, $(call flat_parasitics,$*) wires"
-	@LEVEL=$* STAGE=$(FLAT_STAGE_$*) IN_ODB=$(BUILD_DIR)/$*/$(FLAT_STAGE_$*).odb \
+	@echo "flat: $* from $(FLAT_ODB_$*), $(call flat_parasitics,$*) wires"
+	@mkdir -p $(FLAT_DIR)
+	@LEVEL=$* STAGE=$(FLAT_STAGE_$*) IN_ODB=$(FLAT_ODB_$*) \
 	PARASITICS=$(call flat_parasitics,$*) OUT_DIR=$(FLAT_DIR) \
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit tests/flat/export.tcl \
 	> $(FLAT_DIR)/$*.export.log 2>&1 || { tail -20 $(FLAT_DIR)/$*.export.log; exit 1; }

@@ -29,13 +29,14 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The lane is this revision's, the readout the base's.
+# The lane is this revision's, judged by its own run, and the readout the base's.
 
 [[macro]]
 name = "vmac_lane"
 lef = "build/eco/guard_overflow/vmac_lane/views/vmac_lane.lef"
 gds = "build/eco/guard_overflow/vmac_lane/6_final.gds"
 lib = { slow = "build/eco/guard_overflow/vmac_lane/views/vmac_lane_slow.lib", fast = "build/eco/guard_overflow/vmac_lane/views/vmac_lane_fast.lib", typical = "build/eco/guard_overflow/vmac_lane/views/vmac_lane_typical.lib" }
+report = "build/signoff/vmac_lane-guard_overflow/report.json"
 
 [[macro]]
 name = "vmac_readout"
