@@ -118,6 +118,9 @@ endef
 
 # $(1) revision, $(2) level
 define eco_database
+# The revision's netlists are made from its patched sources.
+$(ECO_DIR)/$(1)/$(2)/1_synth.stamp $(ECO_DIR)/$(1)/$(2)/generic.stamp: $(ECO_DIR)/$(1)/design.json
+
 # The patch is a stage of its own, so that a change to the cone script that leaves the patch as it was
 # does not route the level again.
 $(ECO_DIR)/$(1)/$(2)/5_1_cones.stamp: $(call eco_start_odb,$(1),$(2)) $(ECO_DIR)/$(1)/$(2)/1_synth.v FORCE

@@ -54,6 +54,14 @@ $(call pnr_step,$(1),views_fast,CORNER=FF $(call pnr_tcl,flow/views.tcl))
 $(call pnr_step,$(1),views_typical,CORNER=TT $(call pnr_tcl,flow/views.tcl))
 
 views-$(1): $(BUILD_DIR)/$(1)/views/$(1).lef
+
+# Made beside the abstract and the final database
+$(BUILD_DIR)/$(1)/views/$(1)_slow.lib $(BUILD_DIR)/$(1)/views/$(1)_fast.lib \
+		$(BUILD_DIR)/$(1)/views/$(1)_typical.lib: $(BUILD_DIR)/$(1)/views/$(1).lef
+	@true
+
+$(BUILD_DIR)/$(1)/6_final.clock.txt $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/6_final.odb
+	@true
 endef
 $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_views,$(level))))
 
@@ -70,6 +78,9 @@ final-%: $(BUILD_DIR)/%/6_final.odb
 	@true
 
 route: $(foreach level,$(ROUTE_LEVELS),final-$(level) views-$(level))
+
+# The top's floorplan reads the partitions' views, so they are made first, also under make -j.
+$(BUILD_DIR)/vmac/2_floorplan.stamp: $(PNR_VIEWS_vmac)
 
 .PHONY: route $(foreach level,$(ROUTE_LEVELS),views-$(level))
 .PRECIOUS: $(BUILD_DIR)/%/4_cts.stamp $(BUILD_DIR)/%/4_cts.odb $(BUILD_DIR)/%/5_1_grt.stamp \

@@ -1,62 +1,88 @@
 # SIGN-OFF
-# `make signoff` builds every level to GDS (the partitions, their views, then the top), runs the
-# machine's signoff command on each level into build/signoff/<level>, and then the project's own checks
-# on the final layouts: flat timing of the whole hierarchy at SS and FF in both modes, the scan shift
-# simulation of every chain, the four-state reset simulation, the floorplan and layout targets of every
-# level and the sum of the static IR drops. Then it does the same for each ECO revision in order (blanked
-# samples, then guard overflow on its result): the revision's databases, its sign-off runs, and its own
-# checks (flat timing, scan shift, four-state reset, IR sum). It keeps going past a failure (make -k) and
-# fails if any step failed.
+# `make signoff` builds every level to GDS (the partitions side by side, their views, then the top) and
+# the ECO revisions on that base (blanked samples, then guard overflow on its result). It then runs the
+# machine's signoff command on every level of the base and of each revision, one run at a time, with
+# the sums of the static IR drops, and beside them the project's own checks on the final layouts: flat
+# timing of the whole hierarchy at SS and FF in both modes, the scan shift simulation of every chain, the
+# four-state reset simulation, and, for the base, the floorplan and layout targets of every level. It
+# keeps going past a failure (make -k) and fails if any step failed.
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
+# Two levels are built at a time, each with THREADS threads.
+SIGNOFF_BUILD_JOBS ?= 2
 
 signoff-build: route final-vmac
 
-# The top's run reads the partitions' runs (check levels), so they come first.
-signoff-run-vmac_lane signoff-run-vmac_readout: signoff-build
-signoff-run-vmac: signoff-run-vmac_lane signoff-run-vmac_readout
-$(SIGNOFF_LEVELS:%=signoff-run-%): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
-
-signoff-own: signoff-build
-	$(MAKE) flat-timing FLAT_STAGE=6_final
-	$(MAKE) scan-sim-vmac_lane scan-sim-vmac_readout scan-sim-vmac SCAN_STAGE=6_final
-	$(MAKE) xcheck
-	$(MAKE) check-floorplan-vmac_lane CHECK_ODB=$(BUILD_DIR)/vmac_lane/6_final.odb
-	$(MAKE) check-floorplan-vmac_readout CHECK_ODB=$(BUILD_DIR)/vmac_readout/6_final.odb
-	$(MAKE) check-top
-
-signoff-ir: signoff-run-vmac
-	$(MAKE) ir-sum
-
-# ECO REVISIONS
-# A revision's runs come after the base's, one at a time, since the sign-off command's mutant runs could
-# not start their benches side by side. Its partitions' runs come before its top's, which reads them.
+# SIGN-OFF RUNS
+# One at a time, since the sign-off command's mutant runs could not start their benches side by side.
+# A top's run reads its partitions' runs (check levels), so they come first. Each run goes to
+# build/signoff/<name of its configuration>.
 eco_signoff_configs = $(filter-out signoff/eco/$(1)/vmac.toml,$(wildcard signoff/eco/$(1)/*.toml)) signoff/eco/$(1)/vmac.toml
-eco_flat_odbs = $(foreach level,$(SIGNOFF_LEVELS),FLAT_ODB_$(level)=$(call eco_level_dir,$(1),$(level))/6_final.odb)
+SIGNOFF_CONFIGS = $(SIGNOFF_LEVELS:%=signoff/%.toml) $(foreach name,$(ECO_NAMES),$(call eco_signoff_configs,$(name)))
+
 # The run that judged each level of a revision: its own where it changes the level, else its start's.
 eco_report = $(if $(filter base,$(1)),$(BUILD_DIR)/signoff/$(2)/report.json,$(if $(filter $(2),$(ECO_LEVELS_$(1))),$(BUILD_DIR)/signoff/$(2)-$(1)/report.json,$(call eco_report,$(ECO_START_$(1)),$(2))))
+ir_sum = $(PYTHON) tests/flat/ir_sum.py --build $(BUILD_DIR) \
+	$(foreach level,$(SIGNOFF_LEVELS),--report $(level)=$(call eco_report,$(1),$(level)))
 
-signoff-eco-run-blank_samples: signoff-run-vmac
-signoff-eco-run-guard_overflow: signoff-eco-run-blank_samples
+signoff-runs: signoff-build $(ECO_NAMES:%=eco-%)
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	echo "signoff run $$config"; \
+	signoff run $$config -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; done; \
+	echo "IR sum, base"; $(call ir_sum,base) || status=1; \
+	$(foreach name,$(ECO_NAMES),echo "IR sum, $(name)"; $(call ir_sum,$(name)) || status=1;) \
+	exit $$status
+
+# One level's run, or one revision's, for use by hand
+$(SIGNOFF_LEVELS:%=signoff-run-%): signoff-run-%: signoff-build
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
+
 $(ECO_NAMES:%=signoff-eco-run-%): signoff-eco-run-%: eco-%
 	@status=0; for config in $(call eco_signoff_configs,$*); do \
 	signoff run $$config -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; done; exit $$status
 
-$(ECO_NAMES:%=signoff-eco-own-%): signoff-eco-own-%: eco-%
+ir-sum-eco-%:
+	$(call ir_sum,$*)
+
+# OWN CHECKS OF THE BASE
+# Each is a target of its own, so that one failing leaves the others to run.
+SIGNOFF_OWN = flat scan xcheck floorplan top
+signoff-own-flat: signoff-build
+	$(MAKE) flat-timing FLAT_STAGE=6_final
+signoff-own-scan: signoff-build
+	$(MAKE) scan-sim-vmac_lane scan-sim-vmac_readout scan-sim-vmac SCAN_STAGE=6_final
+signoff-own-xcheck:
+	$(MAKE) xcheck
+signoff-own-floorplan: signoff-build
+	$(MAKE) check-floorplan-vmac_lane CHECK_ODB=$(BUILD_DIR)/vmac_lane/6_final.odb
+	$(MAKE) check-floorplan-vmac_readout CHECK_ODB=$(BUILD_DIR)/vmac_readout/6_final.odb
+signoff-own-top: signoff-build
+	$(MAKE) check-top
+
+# OWN CHECKS OF THE ECO REVISIONS
+# Flat timing of the revision's levels (its own where it changes them, else its start's), the scan
+# shift through every chain, and the four-state reset simulation of its RTL.
+SIGNOFF_ECO_OWN = flat scan xcheck
+eco_flat_odbs = $(foreach level,$(SIGNOFF_LEVELS),FLAT_ODB_$(level)=$(call eco_level_dir,$(1),$(level))/6_final.odb)
+$(ECO_NAMES:%=signoff-eco-flat-%): signoff-eco-flat-%: eco-%
 	$(MAKE) flat-timing FLAT_STAGE=6_final FLAT_DIR=$(ECO_DIR)/$*/flat $(call eco_flat_odbs,$*)
+$(ECO_NAMES:%=signoff-eco-scan-%): signoff-eco-scan-%: eco-%
 	$(MAKE) eco-scan-$*
-	@FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh --rtl $(ECO_DIR)/$*/src/rtl --out $(ECO_DIR)/$*/xcheck
+$(ECO_NAMES:%=signoff-eco-xcheck-%): signoff-eco-xcheck-%: $(ECO_DIR)/%/design.json
+	FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh --rtl $(ECO_DIR)/$*/src/rtl --out $(ECO_DIR)/$*/xcheck
 
-$(ECO_NAMES:%=signoff-eco-ir-%): signoff-eco-ir-%: signoff-eco-run-%
-	$(PYTHON) tests/flat/ir_sum.py --build $(BUILD_DIR) \
-	$(foreach level,$(SIGNOFF_LEVELS),--report $(level)=$(call eco_report,$*,$(level)))
+signoff-owns: $(SIGNOFF_OWN:%=signoff-own-%) \
+	$(foreach name,$(ECO_NAMES),$(SIGNOFF_ECO_OWN:%=signoff-eco-%-$(name)))
 
-signoff-eco: $(foreach name,$(ECO_NAMES),signoff-eco-run-$(name) signoff-eco-own-$(name) signoff-eco-ir-$(name))
-
+# The builds first, two levels at a time; then the sign-off runs, one after another, beside the own
+# checks.
 signoff:
-	$(MAKE) -k $(SIGNOFF_LEVELS:%=signoff-run-%) signoff-own signoff-ir signoff-eco
+	@status=0; \
+	$(MAKE) -k -j $(SIGNOFF_BUILD_JOBS) signoff-build $(ECO_NAMES:%=eco-%) || status=1; \
+	$(MAKE) -k -j 2 signoff-runs signoff-owns || status=1; \
+	exit $$status
 
-.PHONY: signoff signoff-build signoff-own signoff-ir signoff-eco $(SIGNOFF_LEVELS:%=signoff-run-%) \
-	$(foreach name,$(ECO_NAMES),signoff-eco-run-$(name) signoff-eco-own-$(name) signoff-eco-ir-$(name))
+.PHONY: signoff signoff-build signoff-runs signoff-owns $(SIGNOFF_LEVELS:%=signoff-run-%) \
+	$(SIGNOFF_OWN:%=signoff-own-%) $(ECO_NAMES:%=signoff-eco-run-%) \
+	$(foreach name,$(ECO_NAMES),$(SIGNOFF_ECO_OWN:%=signoff-eco-%-$(name)))
