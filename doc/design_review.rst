@@ -183,8 +183,10 @@ outline at 6:1.
        removed by synthesis, so the first ECO needs new flops and a FIFO
        column, not only a gate.
      - minor
-     - The ECO budget lists about 40 flops and 120 cells, under the 300
-       allowed.
+     - Synthesis keeps ``bc_mac_acc`` apart from the equal ``bc_mac_valid``
+       and ``beat_issued`` flops (its keep list), so the ECO adds the bit's
+       register, a FIFO column and the gate: a budget of about 10 flops and
+       50 cells, under the 300 allowed.
      - ECO cell count in its run record
    * - R20
      - Lane 3's status travels at least 466 um to the west bay. A single

@@ -565,11 +565,12 @@ Late changes designed in
   after the add, from registered copies of sum[99], acc[99] and the qualified
   (acc[99] xor acc[98]), because the accumulate loop has no slack for four
   more gates. That is about 6 flops and 10 gates a lane.
-- Blanked samples in the ECO: synthesis removes the unread channel bit and
-  merges the flops of ``bc_mac_acc`` with those of ``bc_mac_valid``. The ECO
-  therefore adds the bit's input register, a column of the hub's sample FIFO,
-  and separate ``bc_mac_acc`` flops in the hub and the corridor, about 40
-  flops and 120 cells, within the 300 cells allowed.
+- Blanked samples in the ECO: synthesis removes the unread channel bit, so
+  the ECO adds the bit's input register and a column of the hub's sample
+  FIFO. Synthesis would also merge the hub's ``bc_mac_acc`` flop with the
+  equal ``bc_mac_valid`` and ``beat_issued`` flops, so its keep list holds the
+  three apart, and the ECO gates ``bc_mac_acc`` alone with the mark. That is
+  planned at about 10 flops and 50 cells, within the 300 cells allowed.
 - Whitespace at 45% and 48%, scan stitched by location so that a new flop can
   join the nearest chain, and clock leaves that can take one more sink.
 

@@ -75,10 +75,10 @@ index 80ca4f4..3bc9912 100644
  Resets
  ------
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 711405d..d7ff5a6 100644
+index 7d4bae2..87b3b57 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -499,11 +499,16 @@ Late changes designed in
+@@ -560,11 +560,17 @@ Late changes designed in
  - Guard overflow: each lane has a reserved status bit and clear bit, tied off
    in the base, and ``ERRORS[11:8]`` is reserved for the flag. The overflow test
    is (acc[99] xor sum[99]) and (acc[99] xor acc[98]) per component, on nets
@@ -91,13 +91,14 @@ index 711405d..d7ff5a6 100644
    (acc[99] xor acc[98]), because the accumulate loop has no slack for four
 -  more gates. That is about 6 flops and 10 gates a lane.
 +  more gates. Each lane adds 8 flops (the six terms, the flag and the clear's
-+  input register) and about 23 gates, 11 of them for the OR of the 12 write
-+  enables. The top adds 16 flops, the flags' copies and clear registers in
-+  the register file and the corridor stages of status and clear bit 2, which
-+  synthesis removed from the base (``make eco-synth-guard_overflow``).
- - Blanked samples in the ECO: synthesis removes the unread channel bit and
-   merges the hub's ``bc_mac_valid`` flop into ``bc_mac_acc``, while the
-   corridor keeps its own ``mac_acc`` flops. The ECO therefore adds the bit's
++  input register) and 16 gates, among them the OR of the 12 write enables.
++  The top adds 16 flops (the four flags' copies in the register file, the
++  lanes' clear bit 2 registers and the corridor stages of status and clear
++  bit 2, which synthesis removed from the base) and 48 gates, and sweeps 20
++  gates of the old read data (``make eco``, its report ``5_eco.cones.txt``).
+ - Blanked samples in the ECO: synthesis removes the unread channel bit,
+   while its keep list holds the hub's ``bc_mac_acc`` flop apart from the
+   equal ``bc_mac_valid`` and ``beat_issued`` flops. The ECO therefore adds the
 diff --git a/rtl/vmac_accum.sv b/rtl/vmac_accum.sv
 index fae6c6e..6a22f8a 100644
 --- a/rtl/vmac_accum.sv

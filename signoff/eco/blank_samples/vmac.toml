@@ -45,20 +45,19 @@ lib = { slow = "build/vmac_readout/views/vmac_readout_slow.lib", fast = "build/v
 
 # FROZEN DATABASE
 # Netlist, clock trees and placement are frozen with the base. The ECO's own cells carry the revision's
-# name, and its new flops their register names. The start cells that change are the registers whose
-# function changes, the flops that now follow a new flop in its scan chain, and the two gates that only
-# fed the old mac_valid[0] input. The last two groups depend on the base's placement and are taken from
-# the ECO's report (5_eco.cones.txt) whenever the base is rebuilt.
+# name, and its new flops their register names. The start cells that change are the register whose
+# function changes (bc_mac_acc, now gated by the mark) and the flops that now follow a new flop in its
+# scan chain. The second group depends on the base's placement and is taken from the ECO's report
+# (5_eco.cones.txt: "start cells rewired" and "start flops behind a new flop") whenever the base is
+# rebuilt.
 
 [frozen]
 start = "build/vmac/6_final.odb"
 keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["blank_samples_*", "bc_mac_valid", "u_hub.smp_in_channel[7]", "u_hub.smp_blank_entry*",
-          "bc_mac_acc", "mac_valid[*]", "relay_beat_issued",
-          "u_hub.load_addr[2]", "u_hub.token_entry[5]", "u_hub.token_entry[9]", "u_hub.token_entry[24]",
-          "u_hub.token_entry[47]", "u_hub.token_entry[57]", "tag_eop",
-          "_12142_", "place1690"]
-reason = "ECO cells and flops on existing clock leaves, changed register inputs, scan neighbours of the new flops, and swept dead gates"
+except = ["blank_samples_*", "u_hub.smp_in_channel[7]", "u_hub.smp_blank_entry*", "bc_mac_acc",
+          "u_hub.token_entry[40]", "u_hub.token_entry[57]", "u_hub.token_entry[59]", "u_hub.token_entry[97]",
+          "u_hub.token_entry[133]", "u_hub.token_entry[137]", "u_hub.token_entry[173]"]
+reason = "ECO cells and flops on existing clock leaves, the changed register input, and scan neighbours of the new flops"
 
 [[goal]]
 figure = "cells_added"

@@ -61,11 +61,12 @@ except = ["guard_overflow_*", "u_regs.guard_flag*", "lane_status_clear[2]", "lan
           "g_status[3].g_relay.clear_stage[10]",
           "u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_regs.held_rdata[8]", "u_regs.held_rdata[9]",
           "u_regs.held_rdata[10]", "u_regs.held_rdata[11]",
-          "cof_addr[5]", "core_reset_lane[0]", "core_reset_readout", "relay_hub_busy", "relay_queue_level[6]",
-          "smp_push[0]", "tok_word[5]", "tok_word[12]", "tok_word[23]", "u_hub.credits[3]", "u_hub.mac_entry[24]",
-          "u_hub.token_entry[191]", "u_hub.token_write_pointer[2]",
-          "_11676_", "_11677_", "_11682_", "_11683_", "_11684_", "_11685_", "_11686_", "_11689_", "_11690_",
-          "_11691_"]
+          "bc_cof_addr[2]", "cof_addr[4]", "mac_slot[5]", "relay_hub_busy", "relay_queue_level[7]",
+          "smp_push[0]", "smp_push[2]", "tok_word[5]", "u_hub.smp_in_channel[2]", "u_hub.smp_slot_entry[14]",
+          "u_hub.token_entry[129]", "u_regs.results_held[6]",
+          "_11835_", "_11836_", "_11837_", "_11838_", "_11840_", "_11841_", "_11842_", "_11843_", "_11844_",
+          "_11845_", "_11846_", "_11847_", "_11848_", "_11849_", "_11850_", "_11851_", "_11852_", "_11853_",
+          "_11854_", "_11855_"]
 reason = "ECO cells and flops on existing clock leaves, changed lane and read data inputs, scan neighbours of the new flops, and swept dead gates"
 
 [[goal]]

@@ -81,8 +81,9 @@ keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "out
 except = ["guard_overflow_*", "guard_flag", "clear[2]", "u_accum.operand_sign*", "u_accum.sum_sign*",
           "u_accum.near_limit*",
           "_45396_",
-          "beat_slot[17]", "beat_slot[18]", "u_accum.bypass[3]", "u_accum.operand_select[18]",
-          "u_accum.operand_select[40]", "u_accum.operand_select[45]", "u_accum.token_write[9]"]
+          "beat_slot[11]", "g_bank[0].u_bank.read_addr[7]", "u_accum.operand_select[11]",
+          "u_accum.operand_select[21]", "u_accum.operand_select[22]", "u_accum.operand_select[41]",
+          "u_accum.token_value[102]"]
 reason = "ECO cells and flops on existing clock leaves, the output buffer of status[2], and scan neighbours of the new flops"
 
 [[goal]]
