@@ -9,6 +9,9 @@
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
+# SIGNOFF_RELEASE = 1 applies the release bars to every run: every check runs, and an open item fails.
+SIGNOFF_RELEASE ?=
+signoff_flags = -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
 # Two levels are built at a time, each with THREADS threads.
 SIGNOFF_BUILD_JOBS ?= 2
 
@@ -29,18 +32,18 @@ ir_sum = $(PYTHON) tests/flat/ir_sum.py --build $(BUILD_DIR) \
 signoff-runs: signoff-build $(ECO_NAMES:%=eco-%)
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	echo "signoff run $$config"; \
-	signoff run $$config -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; done; \
+	signoff run $$config $(signoff_flags) || status=1; done; \
 	echo "IR sum, base"; $(call ir_sum,base) || status=1; \
 	$(foreach name,$(ECO_NAMES),echo "IR sum, $(name)"; $(call ir_sum,$(name)) || status=1;) \
 	exit $$status
 
 # One level's run, or one revision's, for use by hand
 $(SIGNOFF_LEVELS:%=signoff-run-%): signoff-run-%: signoff-build
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
+	signoff run signoff/$*.toml $(signoff_flags)
 
 $(ECO_NAMES:%=signoff-eco-run-%): signoff-eco-run-%: eco-%
 	@status=0; for config in $(call eco_signoff_configs,$*); do \
-	signoff run $$config -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) || status=1; done; exit $$status
+	signoff run $$config $(signoff_flags) || status=1; done; exit $$status
 
 ir-sum-eco-%:
 	$(call ir_sum,$*)
