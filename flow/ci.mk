@@ -1,6 +1,7 @@
 # CONTINUOUS INTEGRATION
-# The testbench, coverage and mutants of every level, the flow of the lane through placement with its
-# checks, the early sign-off of every level, the four-state reset check and the model's own tests.
+# The testbench, coverage and mutants of every level, the ECO revisions' patched sources and benches, the
+# flow of the lane through placement with its checks, the early sign-off of every level, the four-state
+# reset check and the model's own tests.
 CI_DIR = $(BUILD_DIR)/ci
 CI_SIGNOFF_GROUPS = lock,design,bench,coverage,mutants
 
@@ -27,7 +28,7 @@ ci-flow: place-vmac_lane synth-vmac_readout synth-vmac
 # The sign-off runs go one after another. Run side by side with the flow, the readout's mutant run twice
 # could not start its bench ("Text file busy" from the command's own launcher), and alone it passed.
 ci-signoff:
-	$(MAKE) ci-signoff-vmac ci-signoff-vmac_lane ci-signoff-vmac_readout
+	$(MAKE) ci-signoff-vmac ci-signoff-vmac_lane ci-signoff-vmac_readout eco-bench
 
 CI_STEPS = ci-model xcheck ci-signoff ci-flow
 
