@@ -43,16 +43,23 @@ eco_name = $(patsubst %/,%,$(dir $(1)))
 eco_rtl_dir = $(if $(filter base,$(call eco_name,$(1))),rtl,$(ECO_DIR)/$(call eco_name,$(1))/src/rtl)
 eco_rtl_files = $(PYTHON) flow/rtl_files.py $(notdir $(1)) --rtl $(call eco_rtl_dir,$(1))
 
+# The revisions add one unpacked array of one-bit elements, the hub's column of blank marks, whose flops
+# are renamed to the RTL's element order as the base's arrays are (flow/synth.mk).
+ECO_BIT_ARRAYS_vmac = u_hub.smp_blank_entry
+eco_bit_arrays = $(strip $(SYNTH_BIT_ARRAYS_$(notdir $(1))) \
+	$(if $(filter base,$(call eco_name,$(1))),,$(ECO_BIT_ARRAYS_$(notdir $(1)))))
+
 $(ECO_DIR)/%/1_synth.stamp: FORCE
 	@files=$$($(call eco_rtl_files,$*)) && \
 	$(PYTHON) flow/stage_hash.py $@ $$files $(SYNTH_SCRIPTS) \
-	$(call synth_settings,BLACKBOXES_$(notdir $*) KEEP_REGISTERS_$(notdir $*) $(SYNTH_SETTINGS))
+	$(call synth_settings,BLACKBOXES_$(notdir $*) KEEP_REGISTERS_$(notdir $*) $(SYNTH_SETTINGS)) \
+	--setting "BIT_ARRAYS=$(call eco_bit_arrays,$*)"
 
 $(ECO_DIR)/%/1_synth.v: $(ECO_DIR)/%/1_synth.stamp
 	@echo "$*: synthesis"
 	@files=$$($(call eco_rtl_files,$*)) && \
-	$(call synth_environment,$(notdir $*)) RESULT_DIR=$(@D) RTL_FILES="$$files" TMPDIR=/tmp \
-	yosys -c flow/synth/synth.tcl > $(@D)/1_synth.log 2>&1 || { tail -20 $(@D)/1_synth.log; exit 1; }
+	$(call synth_environment,$(notdir $*)) BIT_ARRAYS="$(call eco_bit_arrays,$*)" RESULT_DIR=$(@D) \
+	RTL_FILES="$$files" TMPDIR=/tmp yosys -c flow/synth/synth.tcl > $(@D)/1_synth.log 2>&1 || { tail -20 $(@D)/1_synth.log; exit 1; }
 	@grep -E "^(cells|SLVT|   Chip area)" $(@D)/1_synth.stat.txt
 
 # The netlist against the level's SDC in func mode, as for the base
