@@ -114,6 +114,33 @@ set_global_routing_layer_adjustment M4-$top_layer 0.10
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_PATCH)
+
+# PORT BUFFERS
+# The base buffered every input port that it read (buffer_ports). A port that it left unread and the patch
+# now reads gets a buffer of the same kind, so that no port meets logic directly.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+  if {![dict exists $touched [$net getName]] || [llength [$net getITerms]] == 0} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} continue
+  incr port_buffers
+  # insert_buffer appends a number to the name that it is given.
+  set name $::env(ECO_NAME)_input
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name -net_name ${name}_net
+  set inst [[lindex [$net getITerms] 0] getInst]
+  lappend added $inst
+  dict set new_cells [$inst getName] 1
+  dict set touched [[[$inst findITerm Y] getNet] getName] 1
+  puts $report "input port [$bterm getName]: buffer [$inst getName]"
+}
+puts $report "port buffers added $port_buffers"
 puts $report "cells added [llength $added]"
 
 # Every start cell is LOCKED while the new cells are legalized, then given back its own status.
