@@ -208,6 +208,81 @@ foreach inst $added {
 }
 puts $report "new cells at (um): [join [lmap location $locations {format {%s %.2f %.2f} {*}$location}] {, }]"
 
+# SLEW AND CAPACITANCE OF THE ECO'S NETS
+# The new nets were timed without wires so far. Some are long, such as the hops of a corridor stage of
+# about 150 um, and a new flop's output broke the slew limit there at sign-off (0.423 ns against 0.32 at
+# SS, run 024). Before the route, repair_design buffers and resizes only what the ECO added, on wires
+# estimated from the placement: every net with a start driver or a port, and every start cell but the
+# loads of new nets, is dont_touch for it. Those loads are the start cells that the patch rewired, which
+# the buffers must reconnect (RSZ-3006 when they are held too). It keeps a fifth of the limits back, for
+# the routes' detours, as the top's own ECO stage does. A second detailed route after a repair on the
+# extracted routes stopped with a crash of the router (signal 11, run 024), so the repair comes first.
+# The delay cells, freed for the hold repair above, are barred again: the repair would use them as weak
+# buffers, and the router found no access point on an HB1xp67 pin (DRT-0073, run 024).
+set held_nets {}
+set rewired [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $new_cells [[$driver getInst] getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  } else {
+    foreach iterm [$net getITerms] {
+      dict set rewired [[$iterm getInst] getName] 1
+    }
+  }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $new_cells $name] && ![dict exists $rewired $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set repair_insts {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed 0
+  if {![dict exists $masters $name]} {
+    lappend repair_insts $inst
+    lappend added $inst
+    dict set new_cells $name 1
+    set changed 1
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    set changed 1
+  }
+  if {$changed} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts $report "repair cells added [llength $repair_insts], cells resized $resized"
+if {[llength $repair_insts] || $resized} {
+  legalize
+  check_placement -verbose
+}
+
 # INCREMENTAL ROUTE
 # The wires of every touched net are taken off, so that the router follows its new guide.
 set rerouted 0
@@ -225,23 +300,34 @@ global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
 
 # The router can stop on a pin of an untouched cell beside the new ones that has lost its access point
 # (DRT-1231). That cell's nets are taken off as well and the route is run again.
-set route_rounds 0
-set route_command [list detailed_route -output_drc $prefix.drc.rpt -verbose 1]
-while {[catch {tee -file $prefix.route.log $route_command} message]} {
-  incr route_rounds
-  set stream [open $prefix.route.log]
-  set text [read $stream]
-  close $stream
-  if {$route_rounds > 8 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> cell]} {
-    error $message
-  }
-  puts $report "detailed route stopped at $cell, whose nets are rerouted too"
-  foreach iterm [[$block findInst $cell] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc route_detail {log} {
+  global block prefix report
+  set rounds 0
+  set command [list detailed_route -output_drc $prefix.drc.rpt -verbose 1]
+  while {[catch {tee -file $log $command} message]} {
+    incr rounds
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    if {$rounds > 8 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> cell]} {
+      error $message
+    }
+    puts $report "detailed route stopped at $cell, whose nets are rerouted too"
+    foreach iterm [[$block findInst $cell] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+}
+route_detail $prefix.route.log
+
+# The router keeps the names that it has seen, so the repair's cells take the revision's name only now.
+set repair_cells 0
+foreach inst $repair_insts {
+  incr repair_cells
+  $inst rename $::env(ECO_NAME)_repair_$repair_cells
 }
 
 # ANTENNAS

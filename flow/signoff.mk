@@ -1,11 +1,11 @@
 # SIGN-OFF
-# `make signoff` builds every level to GDS (the partitions side by side, their views, then the top) and
-# the ECO revisions on that base (blanked samples, then guard overflow on its result). It then runs the
-# machine's signoff command on every level of the base and of each revision, one run at a time, with
-# the sums of the static IR drops, and beside them the project's own checks on the final layouts: flat
-# timing of the whole hierarchy at SS and FF in both modes, the scan shift simulation of every chain, the
-# four-state reset simulation, and, for the base, the floorplan and layout targets of every level. It
-# keeps going past a failure (make -k) and fails if any step failed.
+# `make signoff` builds every level to GDS (the partitions side by side, their views, then the top). It
+# then runs the machine's signoff command on every level of the base, one run at a time, while the ECO
+# revisions are built on that base (blanked samples, then guard overflow on its result), and then on
+# every level of each revision, with the sums of the static IR drops; and beside them the project's own
+# checks on the final layouts: flat timing of the whole hierarchy at SS and FF in both modes, the scan
+# shift simulation of every chain, the four-state reset simulation, and, for the base, the floorplan and
+# layout targets of every level. It keeps going past a failure (make -k) and fails if any step failed.
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
@@ -29,13 +29,30 @@ eco_report = $(if $(filter base,$(1)),$(BUILD_DIR)/signoff/$(2)/report.json,$(if
 ir_sum = $(PYTHON) tests/flat/ir_sum.py --build $(BUILD_DIR) \
 	$(foreach level,$(SIGNOFF_LEVELS),--report $(level)=$(call eco_report,$(1),$(level)))
 
-signoff-runs: signoff-build $(ECO_NAMES:%=eco-%)
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+# The base's runs need only the base, so they go on while the ECO revisions are built. Each group of runs
+# notes a failure in a file, so that the revisions' runs still follow a failed base run; signoff-runs fails
+# if either group failed.
+SIGNOFF_BASE_CONFIGS = $(SIGNOFF_LEVELS:%=signoff/%.toml)
+SIGNOFF_ECO_CONFIGS = $(foreach name,$(ECO_NAMES),$(call eco_signoff_configs,$(name)))
+
+signoff-runs-base: signoff-build
+	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(BUILD_DIR)/signoff/base.failed
+	@status=0; for config in $(SIGNOFF_BASE_CONFIGS); do \
 	echo "signoff run $$config"; \
 	signoff run $$config $(signoff_flags) || status=1; done; \
 	echo "IR sum, base"; $(call ir_sum,base) || status=1; \
+	if [ $$status -ne 0 ]; then echo "a sign-off step of the base failed" | tee $(BUILD_DIR)/signoff/base.failed; fi
+
+signoff-runs-eco: signoff-runs-base $(ECO_NAMES:%=eco-%)
+	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(BUILD_DIR)/signoff/eco.failed
+	@status=0; for config in $(SIGNOFF_ECO_CONFIGS); do \
+	echo "signoff run $$config"; \
+	signoff run $$config $(signoff_flags) || status=1; done; \
 	$(foreach name,$(ECO_NAMES),echo "IR sum, $(name)"; $(call ir_sum,$(name)) || status=1;) \
-	exit $$status
+	if [ $$status -ne 0 ]; then echo "a sign-off step of the ECO revisions failed" | tee $(BUILD_DIR)/signoff/eco.failed; fi
+
+signoff-runs: signoff-runs-eco
+	@test ! -e $(BUILD_DIR)/signoff/base.failed && test ! -e $(BUILD_DIR)/signoff/eco.failed
 
 # One level's run, or one revision's, for use by hand
 $(SIGNOFF_LEVELS:%=signoff-run-%): signoff-run-%: signoff-build
@@ -78,14 +95,14 @@ $(ECO_NAMES:%=signoff-eco-xcheck-%): signoff-eco-xcheck-%: $(ECO_DIR)/%/design.j
 signoff-owns: $(SIGNOFF_OWN:%=signoff-own-%) \
 	$(foreach name,$(ECO_NAMES),$(SIGNOFF_ECO_OWN:%=signoff-eco-%-$(name)))
 
-# The builds first, two levels at a time; then the sign-off runs, one after another, beside the own
-# checks.
+# The base first, two levels at a time; then the sign-off runs, one after another, beside the ECO builds
+# and the own checks.
 signoff:
 	@status=0; \
-	$(MAKE) -k -j $(SIGNOFF_BUILD_JOBS) signoff-build $(ECO_NAMES:%=eco-%) || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_BUILD_JOBS) signoff-build || status=1; \
 	$(MAKE) -k -j 2 signoff-runs signoff-owns || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-build signoff-runs signoff-owns $(SIGNOFF_LEVELS:%=signoff-run-%) \
+.PHONY: signoff signoff-build signoff-runs signoff-runs-base signoff-runs-eco signoff-owns $(SIGNOFF_LEVELS:%=signoff-run-%) \
 	$(SIGNOFF_OWN:%=signoff-own-%) $(ECO_NAMES:%=signoff-eco-run-%) \
 	$(foreach name,$(ECO_NAMES),$(SIGNOFF_ECO_OWN:%=signoff-eco-%-$(name)))
