@@ -9,9 +9,21 @@
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
-# SIGNOFF_RELEASE = 1 applies the release bars to every run: every check runs, and an open item fails.
+# SIGNOFF_RELEASE = 1 applies the release bars to every run: every check runs, an open item fails, and the
+# figures must match runs/signoff.csv. The command writes the record in a run of its own, so a
+# configuration with no row there is first run with --record and then with --release.
 SIGNOFF_RELEASE ?=
-signoff_flags = -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
+signoff_flags = -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
+# $(1) shell variable that holds the configuration
+signoff_config_run = \
+	if [ -n "$(SIGNOFF_RELEASE)" ]; then \
+	  name=$$(sed -n 's/^name = "\(.*\)"$$/\1/p' $(1)); name=$${name:-$$(basename $(1) .toml)}; \
+	  if ! grep -q "^$$name," runs/signoff.csv; then \
+	    echo "signoff run $(1) --record"; signoff run $(1) -j $(SIGNOFF_CORES) --record || status=1; fi; \
+	  echo "signoff run $(1) --release"; signoff run $(1) -j $(SIGNOFF_CORES) --release || status=1; \
+	else \
+	  echo "signoff run $(1)"; signoff run $(1) $(signoff_flags) || status=1; \
+	fi
 # Two levels are built at a time, each with THREADS threads.
 SIGNOFF_BUILD_JOBS ?= 2
 
@@ -38,16 +50,14 @@ SIGNOFF_ECO_CONFIGS = $(foreach name,$(ECO_NAMES),$(call eco_signoff_configs,$(n
 signoff-runs-base: signoff-build
 	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(BUILD_DIR)/signoff/base.failed
 	@status=0; for config in $(SIGNOFF_BASE_CONFIGS); do \
-	echo "signoff run $$config"; \
-	signoff run $$config $(signoff_flags) || status=1; done; \
+	$(call signoff_config_run,$$config); done; \
 	echo "IR sum, base"; $(call ir_sum,base) || status=1; \
 	if [ $$status -ne 0 ]; then echo "a sign-off step of the base failed" | tee $(BUILD_DIR)/signoff/base.failed; fi
 
 signoff-runs-eco: signoff-runs-base $(ECO_NAMES:%=eco-%)
 	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(BUILD_DIR)/signoff/eco.failed
 	@status=0; for config in $(SIGNOFF_ECO_CONFIGS); do \
-	echo "signoff run $$config"; \
-	signoff run $$config $(signoff_flags) || status=1; done; \
+	$(call signoff_config_run,$$config); done; \
 	$(foreach name,$(ECO_NAMES),echo "IR sum, $(name)"; $(call ir_sum,$(name)) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "a sign-off step of the ECO revisions failed" | tee $(BUILD_DIR)/signoff/eco.failed; fi
 
