@@ -11,13 +11,14 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
 # SIGNOFF_RELEASE = 1 applies the release bars to every run: every check runs, an open item fails, and the
 # figures must match runs/signoff.csv. The command writes the record in a run of its own, so a
-# configuration with no row there is first run with --record and then with --release.
+# configuration with no row there is first run with --record and then with --release. Its name is the
+# top-level name key, which comes before the first table, else the file's name.
 SIGNOFF_RELEASE ?=
 signoff_flags = -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
 # $(1) shell variable that holds the configuration
 signoff_config_run = \
 	if [ -n "$(SIGNOFF_RELEASE)" ]; then \
-	  name=$$(sed -n 's/^name = "\(.*\)"$$/\1/p' $(1)); name=$${name:-$$(basename $(1) .toml)}; \
+	  name=$$(sed -n '/^\[/q; s/^name = "\(.*\)"$$/\1/p' $(1)); name=$${name:-$$(basename $(1) .toml)}; \
 	  if ! grep -q "^$$name," runs/signoff.csv; then \
 	    echo "signoff run $(1) --record"; signoff run $(1) -j $(SIGNOFF_CORES) --record || status=1; fi; \
 	  echo "signoff run $(1) --release"; signoff run $(1) -j $(SIGNOFF_CORES) --release || status=1; \
