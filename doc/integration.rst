@@ -10,8 +10,9 @@ ASAP7 at 983.04 MHz at SS. The block ships in two revisions, the base and
 the ECO revision, with the same outline and pins. The ports and their
 behaviour are specified in the interface note (Clevedon-VMAC interface).
 
-Neither revision is signed off yet. The open items and their figures are
-listed under Status in the README and in ``signoff/pending``.
+Both revisions are signed off at every level, with the release bars. The
+release note (Clevedon-VMAC release 1.0) names the commit and the run that
+gave the figures, and the weaknesses that fail no check.
 
 Placement
 ---------

@@ -296,3 +296,21 @@ estimates. Each run's record gives its commit, cause and fix.
      - 
      - 
      - 
+   * - 024
+     - vmac_lane, vmac (ECO revisions)
+     - ECO revision on the stage-by-stage base; sign-off runs without the record
+     - lane +19.5, top +31.2 (ECO 1)
+     - 0
+     - lane +6.6, top +8.6 (ECO 1)
+     - 
+     - 0
+     - 
+   * - 025
+     - all levels, base and ECO revision
+     - ``make signoff`` from a clean checkout, ``signoff run --release`` on every level
+     - base: lane +20.1, readout +30.0, top +31.4; ECO: lane +19.5, top +31.2 / +31.7; flat +24.38 / +19.54
+     - 0
+     - base: +6.6, +5.6, +6.1; ECO: lane +6.6, top +8.6 / +6.6; flat +5.05 / +5.15 (func)
+     - 0
+     - 0
+     - 70,711 die (strip)
