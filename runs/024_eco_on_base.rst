@@ -76,13 +76,15 @@ What the sign-off runs found
        placement, with a fifth of the limits kept back: every start net and every start cell but the
        rewired loads are dont_touch, and the delay cells are barred.
 
-Three tries of that repair failed first, each on the top of ECO 2: with the rewired start loads
-dont_touch too, ``RSZ-3006 Failed to insert buffer before loads``; with the delay cells still free
-from the hold repair, ``DRT-0073 No access point for wire2561/A (HB1xp67_ASAP7_75t_L)``; and with the
-repair on extracted routes after the first detailed route, the router's second run stopped with
-signal 11. Renaming the repair's cells between two routes gave ``DRT-0297 inst wire2557 not found in
-db``, so they take the revision's name after the route. The script as committed repairs before the
-only route.
+Four tries of that repair failed first, each on the top of ECO 2, with the repair on the extracted
+routes after the first detailed route: with the rewired start loads dont_touch too, ``RSZ-3006 Failed
+to insert buffer before loads``; with the delay cells still free from the hold repair, ``DRT-0073 No
+access point for wire2561/A (HB1xp67_ASAP7_75t_L)``; with the repair's cells renamed before the second
+route, ``DRT-0297 inst wire2557 not found in db``; and with the renaming moved after it, the router's
+second run stopped with signal 11. The script as committed repairs on estimated wires before the only
+route and renames the repair's cells after it; on the top of ECO 2 it added 14 buffers and resized 5 new
+cells, and the final report listed no slew, capacitance or fanout violator (setup +29.4 ps, hold
++6.6 ps in the flow's final report).
 
 Not run here: the ECO revisions' own checks and the top's runs after the last fix; those come from
 run 025.
