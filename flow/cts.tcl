@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/route_report.tcl
+source flow/hold.tcl
 define_slow_fast_scenes
 load_design $::env(IN_ODB)
 set block [ord::get_db_block]
@@ -30,8 +31,11 @@ foreach pin [sram_clock_pins] {
 
 # TREE
 # Leaf clusters of at most 20 flops within 20 um. With 40 um, the far flops of a stretched lane cluster saw
-# 87 ps of clock slew at SS on the global route.
+# 87 ps of clock slew at SS on the global route. No dummy loads: in the lane they were 148 cells and took
+# 22 hold cells more, while without them the port registers moved 1.4 ps further from the mean (limit
+# 50.9 ps) and setup at global route 1 ps lower (run 022).
 clock_tree_synthesis \
+  -dont_use_dummy_load \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
@@ -181,7 +185,7 @@ puts "SRAM input hold: $sram_hold_buffers buffers"
 # Setup at SS, hold at FF, with margins for the change from estimated to extracted wires. The SRAM inputs
 # need about 50 ps of hold at every corner, and the input ports have none outside, so both take delay.
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_hold -max_buffer_percent 40
 
 # LEGAL PLACEMENT
 detailed_placement

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/route_report.tcl
+source flow/hold.tcl
 define_slow_fast_scenes
 set ::clock_tree_built 1
 load_design $::env(IN_ODB)
@@ -32,7 +33,7 @@ estimate_parasitics -global_routing
 # The kit's delay cells serve hold repair, as after the tree.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_hold -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $prefix.congestion_timing.rpt

@@ -37,10 +37,45 @@ def centre(inst):
     return units.um((box.xMin() + box.xMax()) / 2), units.um((box.yMin() + box.yMax()) / 2)
 
 
+def clock_group(flop):
+    """The clock gate that drives a flop's clock pin, or "" for the ungated tree. Placement adds no clock
+    buffers, so the pin's net is driven by a gate's output or by the clock port itself."""
+    net = flop.findITerm("CLK").getNet()
+    if net is not None:
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm.getInst().getName()
+    return ""
+
+
+def snake(insts, west, east, width, reverse):
+    """Orders flops north and south in columns of about the given width between west and east. An even
+    number of columns starts and ends the pass at the south edge; reverse runs it from east to west."""
+    count = max(2, 2 * round((east - west) / (2 * width)))
+    step = (east - west) / count + 1e-6
+    columns = {}
+    for inst in insts:
+        columns.setdefault(min(int((centre(inst)[0] - west) // step), count - 1), []).append(inst)
+    order = []
+    for rank, (_, column) in enumerate(sorted(columns.items(), reverse=reverse)):
+        column.sort(key=lambda inst: centre(inst)[1], reverse=bool(rank % 2))
+        order += column
+    return order
+
+
 # CHAIN REGIONS
-# Chains take equal shares of the flops from west to east. Each chain snakes north and south in
-# columns, so that it starts and ends near the south edge where its scan pins are, and a flop
-# added later joins the chain that passes nearest.
+# Chains take equal shares of the flops from west to east, so that each starts and ends near the south
+# edge where its scan pins are, and a flop added later joins the chain that passes nearest.
+#
+# CLOCK GATE GROUPS
+# Within its region a chain runs through the flops of one clock gate after another (the ungated tree
+# first, then the gates by name), so that a hop crosses from one gate's branch to another's only at a
+# group boundary. A hop between two gates sees the clock derates on both unshared branches and needed a
+# hold cell in nine of ten cases, against none between flops of one leaf. Each group snakes over the
+# whole region in columns sized to its own density, so that its hops stay short: a group of n flops over
+# an area A takes columns of sqrt(3 A / n), the width that makes the columns' length and the hops
+# across them equal, and never narrower than column_width. Successive groups run in opposite
+# directions, so that each starts where the previous one ended.
 flops.sort(key=lambda inst: centre(inst))
 share = -(-len(flops) // chains)
 orders = []
@@ -48,17 +83,29 @@ for chain in range(chains):
     members = flops[chain * share:(chain + 1) * share]
     west = min(centre(inst)[0] for inst in members)
     east = max(centre(inst)[0] for inst in members)
-    # An even number of columns brings the chain back south.
-    count = max(2, 2 * round((east - west) / (2 * column_width)))
-    step = (east - west) / count + 1e-6
-    columns = {}
+    south = min(centre(inst)[1] for inst in members)
+    north = max(centre(inst)[1] for inst in members)
+    groups = {}
     for inst in members:
-        columns.setdefault(min(int((centre(inst)[0] - west) // step), count - 1), []).append(inst)
+        groups.setdefault(clock_group(inst), []).append(inst)
     order = []
-    for column, (_, insts) in enumerate(sorted(columns.items())):
-        insts.sort(key=lambda inst: centre(inst)[1], reverse=bool(column % 2))
-        order += insts
+    for rank, gate in enumerate(sorted(groups)):
+        insts = groups[gate]
+        width = max(column_width, (3 * (east - west) * (north - south) / len(insts)) ** 0.5)
+        order += snake(insts, west, east, width, bool(rank % 2))
+        print(f"chain {chain}: {len(insts)} flops on {gate or 'the ungated tree'}, columns of {width:.1f} um")
     orders.append(order)
+
+# HOPS
+# Each hop by kind, and the chains' length from flop to flop (Manhattan, at the placement's centres).
+hops = {"same gate": 0, "other gate": 0}
+length = 0.0
+for order in orders:
+    for previous, flop in zip(order, order[1:]):
+        hops["same gate" if clock_group(previous) == clock_group(flop) else "other gate"] += 1
+        length += sum(abs(a - b) for a, b in zip(centre(previous), centre(flop)))
+print(f"hops: {hops['same gate']} within a clock group, {hops['other gate']} across groups; "
+      f"flop to flop {length:.0f} um")
 
 # STITCH
 for chain, order in enumerate(orders):

@@ -12,14 +12,16 @@ SIGNOFF_RECORD ?=
 # SIGNOFF_RELEASE = 1 applies the release bars to every run: every check runs, an open item fails, and the
 # figures must match runs/signoff.csv. The command writes the record in a run of its own, so a
 # configuration with no row there is first run with --record and then with --release. Its name is the
-# top-level name key, which comes before the first table, else the file's name.
+# top-level name key, which comes before the first table, else the file's name. SIGNOFF_RERECORD = 1 runs
+# every configuration with --record first, for a build whose figures are meant to replace the record.
 SIGNOFF_RELEASE ?=
+SIGNOFF_RERECORD ?=
 signoff_flags = -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
 # $(1) shell variable that holds the configuration
 signoff_config_run = \
 	if [ -n "$(SIGNOFF_RELEASE)" ]; then \
 	  name=$$(sed -n '/^\[/q; s/^name = "\(.*\)"$$/\1/p' $(1)); name=$${name:-$$(basename $(1) .toml)}; \
-	  if ! grep -q "^$$name," runs/signoff.csv; then \
+	  if [ -n "$(SIGNOFF_RERECORD)" ] || ! grep -q "^$$name," runs/signoff.csv; then \
 	    echo "signoff run $(1) --record"; signoff run $(1) -j $(SIGNOFF_CORES) --record || status=1; fi; \
 	  echo "signoff run $(1) --release"; signoff run $(1) -j $(SIGNOFF_CORES) --release || status=1; \
 	else \

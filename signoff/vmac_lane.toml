@@ -51,7 +51,7 @@ load_ff = 10
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after placement"
+reason = "scan flops are swapped in and stitched after placement, each chain through the flops of one clock gate after another (the ungated tree first), by location within each gate"
 
 # RESERVED STATUS BITS
 # The partition interface of the plan reserves status[7:2] (0 in the base) and leaves status_clear[7:2]

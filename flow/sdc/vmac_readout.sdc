@@ -55,3 +55,14 @@ set_input_delay {*}$clk_arrival -max $boundary_delay $boundary_inputs
 set_input_delay {*}$clk_arrival -min 0 $boundary_inputs
 set_output_delay {*}$clk_arrival -max $boundary_delay $boundary_outputs
 set_output_delay {*}$clk_arrival -min 0 $boundary_outputs
+
+# LANE BUS MINIMUM BUDGET
+# The lane buses are launched only by the lanes' output registers, directly or through a neighbour lane's
+# feedthrough. In the lanes' fast timing views the earliest output leaves 170.7 ps after the lane's clock
+# pin, whose flops have a mean insertion delay of 125.7 ps at FF, so no lane output moves earlier than
+# 45.0 ps after the lane's mean clock arrival (run 025). The top's wire adds to that, and so does the top's
+# tree, which clocks the lanes' flops 13 to 22 ps after the readout's at FF; neither is counted. Less a
+# margin of 15 ps for a rebuilt lane tree and top tree, the buses' minimum input delay is 30 ps.
+set lane_bus_min_delay 30
+set_input_delay {*}$clk_arrival -min $lane_bus_min_delay [get_ports {lane*_data* lane*_valid}]
+

@@ -126,7 +126,7 @@ reason = "held fields and read data, steady while the synchronized request or ac
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after placement"
+reason = "scan flops are swapped in and stitched after placement: the top's own flops one chain a clock, by location, and the partitions' chains each through one clock gate's flops after another"
 
 # UNREAD INPUTS
 # The interface note gives these bits no meaning. smp_channel[7] is read in this revision.

@@ -54,7 +54,7 @@ load_ff = 10
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after placement"
+reason = "scan flops are swapped in and stitched after placement, each chain through the flops of one clock gate after another (the ungated tree first), by location within each gate"
 
 # RESERVED STATUS BITS
 # Bit 2 carries the guard-overflow flag in this revision, and status[7:3] stay reserved.
