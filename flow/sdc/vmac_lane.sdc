@@ -64,9 +64,9 @@ set_output_delay {*}$clk_arrival -min 0 $boundary_outputs
 set feedthrough_delay [expr {0.35 * $clock_period}]
 set_input_delay {*}$clk_arrival -max $feedthrough_delay [get_ports ft_in_*]
 # The feedthrough's far end is a neighbour lane's output registers, which leave no earlier than 45.0 ps
-# after that lane's mean clock arrival at FF. The same 15 ps margin as the readout's lane buses gives its
+# after that lane's mean clock arrival at FF. The same 5 ps margin as the readout's lane buses gives its
 # minimum input delay.
-set ft_in_min_delay 30
+set ft_in_min_delay 40
 set_input_delay {*}$clk_arrival -min $ft_in_min_delay [get_ports ft_in_*]
 set_output_delay {*}$clk_arrival -max $feedthrough_delay [get_ports ft_out_*]
 set_output_delay {*}$clk_arrival -min 0 [get_ports ft_out_*]

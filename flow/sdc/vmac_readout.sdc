@@ -62,7 +62,8 @@ set_output_delay {*}$clk_arrival -min 0 $boundary_outputs
 # pin, whose flops have a mean insertion delay of 125.7 ps at FF, so no lane output moves earlier than
 # 45.0 ps after the lane's mean clock arrival (run 025). The top's wire adds to that, and so does the top's
 # tree, which clocks the lanes' flops 13 to 22 ps after the readout's at FF; neither is counted. Less a
-# margin of 15 ps for a rebuilt lane tree and top tree, the buses' minimum input delay is 30 ps.
-set lane_bus_min_delay 30
+# margin of 5 ps for a rebuilt lane, the buses' minimum input delay is 40 ps. Hold repair still keeps its
+# own 10 ps on top. At 30 ps the lane buses kept 625 of their hold cells, because the port registers sit
+# up to 23 ps after the reference register, and each repair adds a whole delay cell (run 026).
+set lane_bus_min_delay 40
 set_input_delay {*}$clk_arrival -min $lane_bus_min_delay [get_ports {lane*_data* lane*_valid}]
-
