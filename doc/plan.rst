@@ -366,18 +366,30 @@ Clocks, resets and scan
 - Scan chains: two per lane, two in the readout, one per clock domain in the
   top, each on its own ``scan_in``/``scan_out`` pair. No chain crosses a
   partition or a clock domain, and none ends on a synchronizer's first stage.
-- Every partition builds its own tree to a mean insertion delay of about
-  200 ps at SS. The top's ``clk`` trunk runs in the south corridor from the
-  west bay to the readout's tap at mid-strip and splits there towards the
-  near and then the far lanes, with a repeater at least every 70 um. Each
-  partition's clk pin has its own driver on its tap, and each of the top's
-  flops joins the register group of the nearest tap, with a root of its own
-  and a tree built by the tree builder below it (leaves of at most 20 flops
-  within 20 um). Delay chains in front of the drivers and the group roots
-  bring every partition pin to the latest one and every group's flops to the
-  partitions' flops, first on estimated wires and again on extracted ones
-  before the last routing. The top's and the partitions' flops therefore
-  share one latency, which is what the port budgets and flat timing need.
+- Chains are stitched after global placement. In a partition, each chain
+  takes an equal share of the flops from west to east, so that it starts and
+  ends near its scan pins on the south edge, and runs through the flops of
+  one clock gate after another: the ungated tree first, then the context
+  gates by name. Each group snakes over the chain's region in columns sized
+  to its own density (a group of n flops over an area A takes columns of
+  sqrt(3 A / n), at least 6 um), and successive groups run in opposite
+  directions. A hop therefore crosses from one gate's branch to another's
+  only at a group boundary: 24 of a lane's 4,708 hops. A hop between two
+  gates sees the clock derates on both unshared branches and needed a hold
+  cell in nine of ten cases, against none between two flops of one leaf
+  (run 022). The price is scan wire: 23.4 mm from flop to flop in a lane
+  against 10.5 mm by location alone, on the same global placement. The top's
+  own flops are ungated, one chain a clock, by location. A flop added by an
+  ECO joins the chain just ahead of the nearest flop of its own clock gate.
+- A scan hop between two flops of one clock group is repaired to a hold
+  margin of 8 ps, after every other endpoint has been repaired to the
+  flow's 10 ps. Among the lane's hops that ended within 15 ps of the margin
+  at global route, the loss to extraction was 3.3 ps at the 1% tail and
+  7.2 ps at worst (run 026, on the lane of run 025), and run 022 found a 1%
+  tail of 4 to 5 ps over all hops, so 8 ps stays above both. Hops across
+  two groups, the first hop of each chain and every hop in the top keep
+  10 ps: their clock wire error on two unshared branches does not cancel,
+  and the top's chains cross its tap groups by location.
 
 Floorplan
 ---------
@@ -500,6 +512,40 @@ Timing budgets
 - Lane status, clears, the queue level and the counter pulses cross up to
   550 um of the strip, so each passes one corridor register for every 250 um.
 - Scan ports have 2 ns input and output delays on the shift clocks.
+- Minimum input budgets. A partition input is given a minimum input delay
+  from the fastest launch that can drive it in the strip, less the derates
+  on the top's unshared clock branches and a margin of 5 ps. Where no such
+  bound is derived it stays at 0 ps from the mean clock arrival, and the
+  partition adds all the hold delay itself. The figures below come from the
+  lane and the top of run 025 at FF, timed with the early derate (run 026).
+
+  - The readout's lane buses (``lane*_data``, ``lane*_valid``) are driven only
+    by the lanes' output registers: lanes 1 and 2 directly, lanes 0 and 3
+    through the feedthrough of lane 1 or 2. A lane's outputs leave its clock
+    pin no earlier than 153.5 ps (``rd_valid``) and 156.9 ps (``rd_data``),
+    which is 30.0 and 33.4 ps after its mean arrival of 123.5 ps. The
+    feedthrough takes at least 29.8 ps more.
+  - The top's clock branches to a lane's pin and to the readout's pin part
+    after ``clkbuf_trunk_u_readout_5``, and each is 103 to 111 ps long. The
+    5% early and late derates on them cost 10.5 ps for lanes 1 and 2 and
+    11 ps for lanes 0 and 3.
+  - The near buses (``lane1_*``, ``lane2_*``) therefore get 30.0 - 10.5 - 5
+    = 14.5 ps, taken as 14 ps, and the far buses (``lane0_*``, ``lane3_*``)
+    30.0 + 29.8 - 11 - 5 = 43.8 ps, taken as 40 ps. The top's wire, and the
+    lanes' flops arriving 13 to 22 ps after the readout's at FF in run 025,
+    only add to that and are not counted.
+  - The lanes' ``bc_*`` inputs come from the top's corridor registers, whose
+    clock at FF arrives up to 17 ps before a lane's mean, about as much as
+    their clock-to-output. ``cof_data`` and ``smp_data`` come straight from
+    the strip's ports, whose own minimum budget is 0 ps. A lane's ``ft_in_*``
+    feeds no register in the lane. These, the readout's ``tag_*`` inputs
+    and every reset, scan and ready input keep 0 ps.
+
+  The top times the partitions' Liberty hold arcs against the arrivals that
+  the lanes' views give, which are a few picoseconds late, since the views
+  carry one clock-to-output for both analyses. Flat timing at FF in both
+  modes times the whole path, so a budget that a rebuilt lane or top tree
+  breaks shows there.
 - Vt: LVT for flops and clock buffers, SLVT for critical logic only, at most
   32% of cells.
 
@@ -524,23 +570,27 @@ M8 at a 21.6 um pitch) the worst drop, 20.8 mV (2.98%), split into 11.1 mV in
 the M6 pins, 7.2 mV in M7 and 2.0 mV in M8. The top's grid therefore stacks
 V6, V7 and V8 on each centre column:
 
-- M7 pairs, VSS west of VDD with 0.072 um between them, at a pitch of
-  10.04 um. The partition centres (81.264, 221.760, 332.232, 442.728 and
-  583.224 um) lie 14, 25, 36 and 50 pitches from the first, within 0.044 um,
-  so a pair stands on each centre. The same pitch also puts a pair at the west
-  edge and in every channel, where the top's rails need them.
+- M7 pairs on the M7 track grid (0.064 um, from x = 0.016 um), VSS west of
+  VDD: a pitch of 157 tracks (10.048 um), each strap and its gap 4 tracks
+  (0.16 um and 0.096 um), and the first VSS strap centred on track 8
+  (0.528 um, an offset of 0.312 um from the core's edge). Every strap is
+  centred on a track. Beside a wire wider than 0.033 um the layer needs
+  0.072 um of space, so each pair blocks 9 of its 157 tracks (5.7%), the one
+  between its straps included. The pairs' centres lie within 0.224 um of the partition centres
+  (81.264, 221.760, 332.232, 442.728 and 583.224 um), so a pair stands on each
+  centre. The same pitch also puts a pair at the west edge and in every
+  channel, where the top's rails need them.
 - M8 pairs at 5.4 um, the partitions' pin pitch, placed from the partitions'
   edge at 12.096 um, so that every pin row up to the top one lies within
   1.1 um of an M8 strap of its net. Each strap ends 0.308 um short of its pin
   row, the least that 1.0 um between two 1.6 um straps allows.
-- M9 pairs at the M7 pitch, centred on the partition centres.
+- M9 pairs at 10.04 um, centred on the partition centres.
 
 M8 and M9 carry no signals. M7 is the top's only signal layer over the
 partitions, so its straps are 0.16 um wide, 3.2% of the layer. The next
 narrower width that the layer allows, 0.032 um, puts the top over 1.6% in the
 estimate below. The pitch and offsets follow from the partition widths and the
-channel, and must be derived again when either changes. The M7 pitch is not a
-whole number of M7 tracks, so each strap blocks its nearest tracks.
+channel, and must be derived again when either changes.
 
 ``make ir-top`` estimates the top's drop on its floorplan, with each
 partition's power at TT from its sign-off runs (010, 011), the top's own cells
@@ -571,8 +621,9 @@ Late changes designed in
   equal ``bc_mac_valid`` and ``beat_issued`` flops, so its keep list holds the
   three apart, and the ECO gates ``bc_mac_acc`` alone with the mark. That is
   planned at about 10 flops and 50 cells, within the 300 cells allowed.
-- Whitespace at 45% and 48%, scan stitched by location so that a new flop can
-  join the nearest chain, and clock leaves that can take one more sink.
+- Whitespace at 45% and 48%, scan chains that a new flop can join just ahead
+  of the nearest flop of its own clock gate, and clock leaves that can take
+  one more sink.
 
 Verification
 ------------

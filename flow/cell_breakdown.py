@@ -123,6 +123,87 @@ lines.append("")
 lines.append(f"left out: {left_out['tap']} tap cells, {left_out['fill']} fill cells, "
              + ", ".join(f"{count} {name}" for name, count in sorted(macros.items())))
 
+
+# THRESHOLD VOLTAGE
+# Each placed cell by the flavour that its master's name ends with.
+flavours = Counter()
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+        continue
+    match = re.search(r"_ASAP7_75t_([A-Z]+)$", master.getName())
+    flavours[{"L": "LVT", "SL": "SLVT", "R": "RVT"}.get(match.group(1), match.group(1)) if match else "other"] += 1
+lines.append("")
+lines.append("threshold voltage: " + ", ".join(f"{name} {count} ({100 * count / total:.1f}%)"
+                                               for name, count in sorted(flavours.items())))
+
+
+# SCAN HOPS
+# Each flop's SI is traced back through buffers and delay cells to the flop before it in its chain. A hop
+# joins two flops on one clock leaf, two leaves behind one clock gate, or two gates (the ungated tree
+# counting as one gate); the cells on the way are the hop's.
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_source(net):
+    """The clock gate or port behind a clock leaf net, through the tree's buffers and inverters."""
+    while net is not None:
+        iterm = driver(net)
+        if iterm is None:
+            return "port"
+        inst = iterm.getInst()
+        if not inst.getMaster().getName().startswith(("BUF", "INV", "HB", "CKINV")):
+            return inst.getName()
+        net = next((term.getNet() for term in inst.getITerms() if term.isInputSignal()), None)
+    return "port"
+
+
+hops = Counter()
+hop_cells = Counter()
+gates = {}
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("SDFH"):
+        continue
+    net = inst.findITerm("SI").getNet()
+    cells = 0
+    previous = None
+    while net is not None:
+        iterm = driver(net)
+        if iterm is None:
+            break
+        source = iterm.getInst()
+        if source.getMaster().getName().startswith("SDFH"):
+            previous = source
+            break
+        if not source.getMaster().getName().startswith(("BUF", "HB")):
+            break
+        cells += 1
+        net = next((term.getNet() for term in source.getITerms() if term.isInputSignal()), None)
+    if previous is None:
+        continue
+    leaves = [flop.findITerm("CLK").getNet() for flop in (previous, inst)]
+    for leaf in leaves:
+        if leaf.getName() not in gates:
+            gates[leaf.getName()] = clock_source(leaf)
+    if leaves[0].getName() == leaves[1].getName():
+        hop = "same leaf"
+    elif gates[leaves[0].getName()] == gates[leaves[1].getName()]:
+        hop = "same gate, other leaf"
+    else:
+        hop = "other gate"
+    hops[hop] += 1
+    hop_cells[hop] += cells
+if hops:
+    lines.append("")
+    lines.append(f"{'scan hop':<24}{'hops':>8}{'cells on them':>15}")
+    for hop in ("same leaf", "same gate, other leaf", "other gate"):
+        lines.append(f"{hop:<24}{hops[hop]:>8}{hop_cells[hop]:>15}")
+    lines.append(f"{'all hops':<24}{sum(hops.values()):>8}{sum(hop_cells.values()):>15}")
+
 text = "\n".join(lines) + "\n"
 print(text, end="")
 with open(out_path, "w") as stream:

@@ -15,13 +15,36 @@ check-top: $(BUILD_DIR)/vmac/$(or $(CHECK_TOP_STAGE),6_final).odb
 
 # CELL BREAKDOWN
 # Placed cells of each level by kind (synthesis, clock tree, repairs, port buffers, ties), fill and tap
-# cells left out. CELL_STAGE names another database, such as 5_1_grt. The databases are read, never made
-# here, and a missing one fails the target.
+# cells left out, then the Vt mix and the scan hops by kind. CELL_STAGE names another database, such as
+# 5_1_grt, and CELL_DIR another revision's folder, such as build/eco/guard_overflow. The databases are
+# read, never made here, and a missing one fails the target.
 CELL_STAGE ?= 6_final
+CELL_DIR ?= $(BUILD_DIR)
 
 cell-breakdown:
 	@for level in $(LEVELS); do \
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit flow/cell_breakdown.py $$level \
-	$(BUILD_DIR)/$$level/$(CELL_STAGE).odb $(BUILD_DIR)/$$level/$(CELL_STAGE).cells.txt || exit 1; done
+	$(CELL_DIR)/$$level/$(CELL_STAGE).odb $(CELL_DIR)/$$level/$(CELL_STAGE).cells.txt || exit 1; done
+
+# CONGESTION PICTURE
+# The routing congestion map of a partition's global route, in a GUI session without a display.
+congestion-picture-%:
+	@LEVEL=$* OUT_DIR=$(BUILD_DIR)/$* THREADS=$(THREADS) SDC=flow/sdc/$*.sdc FLOW_HOME=$(FLOW_HOME) \
+	QT_QPA_PLATFORM=offscreen IN_ODB=$(BUILD_DIR)/$*/5_1_grt.odb PICTURE=$(BUILD_DIR)/$*/5_1_grt.congestion.png \
+	$(OPENROAD) -gui -no_init -exit flow/congestion.tcl > $(BUILD_DIR)/$*/5_1_grt.congestion.log 2>&1 || \
+	{ tail -20 $(BUILD_DIR)/$*/5_1_grt.congestion.log; exit 1; }
+	@grep -q "Heat map .* has not been populated" $(BUILD_DIR)/$*/5_1_grt.congestion.log && \
+	{ echo "congestion-picture-$*: the heat map is empty"; exit 1; } || true
+	@echo "$(BUILD_DIR)/$*/5_1_grt.congestion.png"
 
 .PHONY: cell-breakdown
+
+# SCAN HOP LOSS
+# Hold slack of every SI pin of a partition at global route and after extraction, and the loss between them.
+hop-loss-%:
+	@for stage in 5_1_grt 6_final; do \
+	LEVEL=$* OUT_DIR=$(BUILD_DIR)/$* THREADS=$(THREADS) SDC=flow/sdc/$*.sdc FLOW_HOME=$(FLOW_HOME) STAGE=$$stage \
+	$(OPENROAD) -no_init -exit flow/hop_loss.tcl > $(BUILD_DIR)/$*/$$stage.hop_slack.log 2>&1 || \
+	{ tail -20 $(BUILD_DIR)/$*/$$stage.hop_slack.log; exit 1; }; done
+	@$(PYTHON) flow/hop_loss.py $(BUILD_DIR)/$*/5_1_grt.hop_slack.txt $(BUILD_DIR)/$*/6_final.hop_slack.txt
+

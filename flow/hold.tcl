@@ -1,25 +1,67 @@
 # HOLD REPAIR BY ENDPOINT KIND
-# Functional endpoints are repaired to the flow's hold margin, which covers the change from estimated to
-# extracted wires on any path. A scan hop (a flop's QN to the next flop's SI) is a short wire between two
-# flops of one clock group, and its loss from global route to extraction was 0.5 ps on average, 4.0 ps at
-# the 1% tail and 4 to 5 ps at the partitions' 1% tails (run 022). The SI inputs are therefore repaired
-# to scan_hop_margin, above that tail: first every other endpoint with the SI inputs set aside by a hold
-# false path, then the SI inputs alone once the exception is taken away again.
+# Functional endpoints are repaired to the flow's hold margin. A scan hop between two flops of one clock
+# group (the ungated tree or one gate) is a short wire under a shared clock, and is repaired to
+# scan_hop_margin afterwards, on its own. Among the lane's hops that ended within 15 ps of the margin at
+# global route, the loss to extraction was 3.3 ps at the 1% tail and 7.2 ps at worst (run 026), so the
+# margin stays above the worst. Hops across two groups, and the first hop of a chain, keep the flow's
+# margin, since the clock wire error on two unshared branches does not cancel.
 set flow_hold_margin 10
-set scan_hop_margin 7
+set scan_hop_margin 8
 
 proc scan_data_pins {} {
   return [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ SDFH*} *] -filter {name == SI}]
 }
 
+# The clock gate behind a flop's clock pin, through the tree's buffers, or "port" for the ungated tree.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return port
+}
+
+# SI pins whose chain comes from a flop of the same clock group, through any buffers and delay cells.
+proc scan_hop_pins {} {
+  set pins {}
+  foreach pin [scan_data_pins] {
+    set flop [[sta::sta_to_db_pin $pin] getInst]
+    set net [[$flop findITerm SI] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set source [$driver getInst]
+      set master [[$source getMaster] getName]
+      if {[string match {SDFH*} $master]} {
+        if {[clock_group $source] eq [clock_group $flop]} {
+          lappend pins $pin
+        }
+        break
+      }
+      if {![string match {BUF*} $master] && ![string match {HB*} $master]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return $pins
+}
+
 proc repair_hold {args} {
-  set si_pins [scan_data_pins]
-  if {[llength $si_pins]} {
-    set_false_path -hold -to $si_pins
+  set hop_pins [scan_hop_pins]
+  puts "scan hops within a clock group: [llength $hop_pins] of [llength [scan_data_pins]] SI pins"
+  if {[llength $hop_pins]} {
+    set_false_path -hold -to $hop_pins
   }
   repair_timing -hold -hold_margin $::flow_hold_margin {*}$args
-  if {[llength $si_pins]} {
-    unset_path_exceptions -hold -to $si_pins
+  if {[llength $hop_pins]} {
+    unset_path_exceptions -hold -to $hop_pins
     repair_timing -hold -hold_margin $::scan_hop_margin {*}$args
   }
 }

@@ -75,7 +75,8 @@ def snake(insts, west, east, width, reverse):
 # whole region in columns sized to its own density, so that its hops stay short: a group of n flops over
 # an area A takes columns of sqrt(3 A / n), the width that makes the columns' length and the hops
 # across them equal, and never narrower than column_width. Successive groups run in opposite
-# directions, so that each starts where the previous one ended.
+# directions, so that each starts where the previous one ended, and the last runs west to east, so that
+# the chain ends at its region's east end whatever the number of gates.
 flops.sort(key=lambda inst: centre(inst))
 share = -(-len(flops) // chains)
 orders = []
@@ -92,7 +93,7 @@ for chain in range(chains):
     for rank, gate in enumerate(sorted(groups)):
         insts = groups[gate]
         width = max(column_width, (3 * (east - west) * (north - south) / len(insts)) ** 0.5)
-        order += snake(insts, west, east, width, bool(rank % 2))
+        order += snake(insts, west, east, width, bool((len(groups) - 1 - rank) % 2))
         print(f"chain {chain}: {len(insts)} flops on {gate or 'the ungated tree'}, columns of {width:.1f} um")
     orders.append(order)
 

@@ -1,7 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/route_report.tcl
-source flow/hold.tcl
 source flow/top_clock.tcl
 define_top_scenes
 load_design $::env(IN_ODB)
@@ -188,7 +187,7 @@ report_partition_clocks $clock_report
 # Setup at SS and hold at FF, with the kit's delay cells freed for hold as in the partitions.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 20
-repair_hold -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # LEGAL PLACEMENT
 detailed_placement

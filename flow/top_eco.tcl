@@ -1,7 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/route_report.tcl
-source flow/hold.tcl
 source flow/top_clock.tcl
 define_top_scenes
 set ::clock_tree_built 1
@@ -73,7 +72,7 @@ repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set_dont_touch [get_cells {clkbuf_trunk_* clkbuf_partition_* clkbuf_group_*}]
 repair_timing -setup -setup_margin 10
-repair_hold -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $prefix.congestion.rpt

@@ -1,7 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/route_report.tcl
-source flow/hold.tcl
 source flow/top_clock.tcl
 define_top_scenes
 set ::clock_tree_built 1
@@ -32,7 +31,7 @@ if {$step eq "global"} {
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -setup -setup_margin 10
-  repair_hold -max_buffer_percent 40
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $prefix.congestion_timing.rpt

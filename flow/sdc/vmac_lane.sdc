@@ -63,10 +63,6 @@ set_output_delay {*}$clk_arrival -min 0 $boundary_outputs
 # register here, so the two outside segments get 35% of the period each and the crossing of the lane keeps 30%.
 set feedthrough_delay [expr {0.35 * $clock_period}]
 set_input_delay {*}$clk_arrival -max $feedthrough_delay [get_ports ft_in_*]
-# The feedthrough's far end is a neighbour lane's output registers, which leave no earlier than 45.0 ps
-# after that lane's mean clock arrival at FF. The same 5 ps margin as the readout's lane buses gives its
-# minimum input delay.
-set ft_in_min_delay 40
-set_input_delay {*}$clk_arrival -min $ft_in_min_delay [get_ports ft_in_*]
+set_input_delay {*}$clk_arrival -min 0 [get_ports ft_in_*]
 set_output_delay {*}$clk_arrival -max $feedthrough_delay [get_ports ft_out_*]
 set_output_delay {*}$clk_arrival -min 0 [get_ports ft_out_*]

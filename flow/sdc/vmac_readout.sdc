@@ -56,14 +56,15 @@ set_input_delay {*}$clk_arrival -min 0 $boundary_inputs
 set_output_delay {*}$clk_arrival -max $boundary_delay $boundary_outputs
 set_output_delay {*}$clk_arrival -min 0 $boundary_outputs
 
-# LANE BUS MINIMUM BUDGET
-# The lane buses are launched only by the lanes' output registers, directly or through a neighbour lane's
-# feedthrough. In the lanes' fast timing views the earliest output leaves 170.7 ps after the lane's clock
-# pin, whose flops have a mean insertion delay of 125.7 ps at FF, so no lane output moves earlier than
-# 45.0 ps after the lane's mean clock arrival (run 025). The top's wire adds to that, and so does the top's
-# tree, which clocks the lanes' flops 13 to 22 ps after the readout's at FF; neither is counted. Less a
-# margin of 5 ps for a rebuilt lane, the buses' minimum input delay is 40 ps. Hold repair still keeps its
-# own 10 ps on top. At 30 ps the lane buses kept 625 of their hold cells, because the port registers sit
-# up to 23 ps after the reference register, and each repair adds a whole delay cell (run 026).
-set lane_bus_min_delay 40
-set_input_delay {*}$clk_arrival -min $lane_bus_min_delay [get_ports {lane*_data* lane*_valid}]
+# LANE BUS MINIMUM BUDGETS
+# Only the lanes' output registers drive the lane buses: lanes 1 and 2 directly, lanes 0 and 3 through the
+# feedthrough of lane 1 or 2. At FF with the early derate a lane's outputs leave its clock pin no earlier
+# than 153.5 ps (rd_valid) and 156.9 ps (rd_data), 30.0 and 33.4 ps after its mean clock arrival of 123.5 ps,
+# and the feedthrough takes at least 29.8 ps more (run 026, on the lane of run 025). The derates on the top's
+# unshared clock branches to a lane's pin and the readout's (103 to 111 ps each) take 10.5 to 11 ps.
+# Less a margin of 5 ps, the near buses get 14 ps and the far buses 40 ps. The top's wire, and the later
+# arrival of the lanes' flops than the readout's at FF, are not counted.
+set near_bus_min_delay 14
+set far_bus_min_delay 40
+set_input_delay {*}$clk_arrival -min $near_bus_min_delay [get_ports {lane1_* lane2_*}]
+set_input_delay {*}$clk_arrival -min $far_bus_min_delay [get_ports {lane0_* lane3_*}]
