@@ -6,7 +6,9 @@ requirements and the plan. Each row gives a case that failed on the plan as
 it then stood, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Rows R12 onwards
 come from later reviews of the changed plan, R25 onwards from the review of the
-outline at 6:1.
+outline at 6:1, and R32 onwards from the review of the area and power recovery
+(scan order by clock gate, hop margin, minimum input budgets, M7 on its track
+grid).
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +263,11 @@ outline at 6:1.
        the M8 grid (0.08 um) must be a multiple of 0.32 um, and 21.6 or
        10.8 um is not.
      - minor
-     - The pitches are set by the drop instead (M7 and M9 at 10.04 um on the
+     - The pitches are set by the drop instead (M9 at 10.04 um on the
        partition centres, M8 at 5.4 um on their pin rows) and stated in the
-       power grid section. An M7 strap off the track grid blocks its nearest
-       tracks, which the router sees.
+       power grid section. M7 stands on its own track grid: a pitch of 157
+       tracks (10.048 um), strap and gap of 4 tracks, each strap centred on a
+       track, the pairs within 0.224 um of the partition centres.
      - sign-off ``grid`` and ``drc`` at the top
    * - R29
      - The SRAMs' power density: 14 mW over 12,117 um2 is 1.16 W/mm2, not
@@ -287,3 +290,62 @@ outline at 6:1.
      - The lane's own bus is on M6 and the feedthrough's output on M4, as
        the floorplan section now says.
      - floorplan check and sign-off ``placement`` of the lane
+   * - R32
+     - The lane-bus budget took its launch, 45.0 ps after the lane's mean,
+       from the lane's Liberty view, which carries the late clock-to-output.
+       Timed with the early derate the lane's ``rd_valid`` leaves 153.5 ps
+       after its clock pin. In flat timing of run 025 ``u_lane1/rd_valid``
+       reaches the readout 6.6 ps before a 40 ps budget allows, since the
+       derates on the top's unshared branches (103 and 106 ps) cost 10.5 ps.
+     - major
+     - The budgets start from the early-derated launch, less the unshared
+       derates and 5 ps: 14 ps for the near buses and 40 ps for the far
+       buses, whose feedthrough adds at least 29.8 ps.
+     - flat timing at FF in both modes
+   * - R33
+     - A 7 ps hop margin against a worst loss of 9.1 ps in run 022, measured
+       on chains by location. By clock gate the hops are longer (mean 5.0 um
+       against 2.2 um, 1% tail 24.4 um against 5.6 um), and the 24 hops at
+       group boundaries sit on two gated branches whose wire errors do not
+       cancel.
+     - major
+     - Hops within a clock group get 8 ps, above the worst loss (7.2 ps) of
+       the lane's near-margin hops; hops across groups and each chain's first
+       hop keep 10 ps. The loss is measured again on the rebuilt lane.
+     - sign-off hold of each partition; ``make hop-loss-vmac_lane``
+   * - R34
+     - The top's chains run by location across its tap groups, which have
+       roots of their own, and no top hop was measured.
+     - major
+     - The top keeps 10 ps on every endpoint.
+     - sign-off hold of the top
+   * - R35
+     - The plan said each M7 strap leaves the next tracks free. Beside a wire
+       wider than 0.033 um the layer needs 0.072 um, so tracks 6, 10 and 14
+       of each pair are blocked too.
+     - minor
+     - The power grid section gives 9 blocked tracks of 157 (5.7%).
+     - sign-off ``drc`` and routing of the top
+   * - R36
+     - The late-change section still said scan was stitched by location, the
+       integration note gave the old M7 pitch and no partition budgets, and
+       R28, the README and the release note said the straps were off the
+       grid.
+     - minor
+     - Each is brought in line with the changed plan.
+     - reading of the documents
+   * - R37
+     - The launch and insertion figures and the 23.4 mm of scan wire cited a
+       run whose record did not contain them.
+     - minor
+     - Runs 026 and the scan-order record carry them.
+     - the run records
+   * - R38
+     - With an odd number of gates a chain would end at its region's west
+       end. Chain 1 also ends about 73 um from ``scan_out[1]`` and chain 0
+       starts about 85 um from ``scan_in[0]``, as with the order by location.
+     - minor
+     - The last group always runs west to east. The distance to the pins is
+       unchanged from the order by location and is left to the repair of
+       slew and hold.
+     - sign-off of the lane; ``make scan-sim-vmac_lane``

@@ -125,8 +125,8 @@ connect to each one.
      - supply pins
    * - ``vmac``
      - M1, M2
-     - M7 (0.16 um, pitch 10.04 um), M8 (1.6 um, pitch 5.4 um), M9
-       (1.6 um, pitch 10.04 um)
+     - M7 (0.16 um, pitch 10.048 um on the M7 track grid), M8 (1.6 um,
+       pitch 5.4 um), M9 (1.6 um, pitch 10.04 um)
      - M9
    * - ``vmac_lane``, ``vmac_readout``
      - M1, M2
@@ -233,6 +233,12 @@ at every corner.
      - ``reg_clk``
      - 2000
      - 2000
+
+The partitions' views come from their own constraints, whose minimum input
+delays are also 0 ps except on the readout's lane buses: 14 ps on ``lane1_*``
+and ``lane2_*`` and 40 ps on ``lane0_*`` and ``lane3_*``, derived from the
+lanes' earliest outputs in this strip (Clevedon-VMAC design plan, Timing
+budgets). A partition view used outside this strip must be timed again.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
 10 fF. ``scan_en`` is held at 0 in the functional mode and at 1 in the shift
