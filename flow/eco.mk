@@ -221,3 +221,13 @@ eco-synth: $(foreach name,$(ECO_NAMES),eco-synth-$(name))
 .PRECIOUS: $(ECO_DIR)/%/src.stamp $(ECO_DIR)/%/design.json $(ECO_DIR)/%/1_synth.stamp $(ECO_DIR)/%/1_synth.v \
 	$(ECO_DIR)/%/1_synth.timing.txt \
 	$(ECO_DIR)/%/generic.stamp $(ECO_DIR)/%/generic.v
+
+# FROZEN LISTS
+# The except list of each ECO configuration's [frozen] table, written from the ECO's report on the current
+# base. The reports are read, never made here.
+eco-frozen:
+	$(foreach name,$(ECO_NAMES),$(foreach level,$(ECO_LEVELS_$(name)),\
+	$(PYTHON) flow/eco_frozen.py signoff/eco/$(name)/$(level).toml $(ECO_DIR)/$(name)/$(level)/5_eco.cones.txt \
+	--prefix $(name) &&)) true
+
+.PHONY: eco-frozen

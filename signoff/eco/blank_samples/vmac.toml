@@ -50,6 +50,7 @@ lib = { slow = "build/vmac_readout/views/vmac_readout_slow.lib", fast = "build/v
 # scan chain. The second group depends on the base's placement and is taken from the ECO's report
 # (5_eco.cones.txt: "start cells rewired" and "start flops behind a new flop") whenever the base is
 # rebuilt.
+# The except list is generated: make eco-frozen writes it from that report (flow/eco_frozen.py).
 
 [frozen]
 start = "build/vmac/6_final.odb"

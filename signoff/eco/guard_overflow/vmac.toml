@@ -51,6 +51,7 @@ lib = { slow = "build/vmac_readout/views/vmac_readout_slow.lib", fast = "build/v
 # flop in its scan chain, and the gates that only fed the old read data. The last two groups depend on the
 # start's netlist and placement and are taken from the ECO's report (5_eco.cones.txt) whenever the base is
 # rebuilt.
+# The except list is generated: make eco-frozen writes it from that report (flow/eco_frozen.py).
 
 [frozen]
 start = "build/eco/blank_samples/vmac/6_final.odb"

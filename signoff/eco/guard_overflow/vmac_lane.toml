@@ -74,6 +74,7 @@ reason = "clear pulses of the reserved status bits, unread (partition interface,
 # name, and its new flops their register names. The start cells that change are the output buffer of
 # status[2] and the flops that now follow a new flop in its scan chain. Both depend on the base's netlist
 # and placement and are taken from the ECO's report (5_eco.cones.txt) whenever the base is rebuilt.
+# The except list is generated: make eco-frozen writes it from that report (flow/eco_frozen.py).
 
 [frozen]
 start = "build/vmac_lane/6_final.odb"
