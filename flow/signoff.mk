@@ -50,9 +50,14 @@ ir_sum = $(PYTHON) tests/flat/ir_sum.py --build $(BUILD_DIR) \
 SIGNOFF_BASE_CONFIGS = $(SIGNOFF_LEVELS:%=signoff/%.toml)
 SIGNOFF_ECO_CONFIGS = $(foreach name,$(ECO_NAMES),$(call eco_signoff_configs,$(name)))
 
+# SIGNOFF_BASE_RUNS = 0 leaves the base's runs out, for a checkout whose base runs are done and whose
+# ECO revisions are still to be built and run.
+SIGNOFF_BASE_RUNS ?= 1
+
 signoff-runs-base: signoff-build
 	@mkdir -p $(BUILD_DIR)/signoff && rm -f $(BUILD_DIR)/signoff/base.failed
-	@status=0; for config in $(SIGNOFF_BASE_CONFIGS); do \
+	@if [ "$(SIGNOFF_BASE_RUNS)" = 0 ]; then echo "base sign-off runs left out (SIGNOFF_BASE_RUNS=0)"; exit 0; fi; \
+	status=0; for config in $(SIGNOFF_BASE_CONFIGS); do \
 	$(call signoff_config_run,$$config); done; \
 	echo "IR sum, base"; $(call ir_sum,base) || status=1; \
 	if [ $$status -ne 0 ]; then echo "a sign-off step of the base failed" | tee $(BUILD_DIR)/signoff/base.failed; fi

@@ -75,10 +75,10 @@ index 80ca4f4..3bc9912 100644
  Resets
  ------
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 7d4bae2..87b3b57 100644
+index 246efdb..493c1ad 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -560,11 +560,17 @@ Late changes designed in
+@@ -610,11 +610,17 @@ Late changes designed in
  - Guard overflow: each lane has a reserved status bit and clear bit, tied off
    in the base, and ``ERRORS[11:8]`` is reserved for the flag. The overflow test
    is (acc[99] xor sum[99]) and (acc[99] xor acc[98]) per component, on nets
