@@ -55,9 +55,11 @@ lib = { slow = "build/vmac_readout/views/vmac_readout_slow.lib", fast = "build/v
 [frozen]
 start = "build/vmac/6_final.odb"
 keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["blank_samples_*", "u_hub.smp_in_channel[7]", "u_hub.smp_blank_entry*", "bc_mac_acc",
-          "u_hub.token_entry[40]", "u_hub.token_entry[57]", "u_hub.token_entry[59]", "u_hub.token_entry[97]",
-          "u_hub.token_entry[133]", "u_hub.token_entry[137]", "u_hub.token_entry[173]"]
+except = ["blank_samples_*", "u_hub.smp_blank_entry[0]", "u_hub.smp_blank_entry[1]",
+          "u_hub.smp_blank_entry[2]", "u_hub.smp_blank_entry[3]", "u_hub.smp_blank_entry[4]",
+          "u_hub.smp_blank_entry[5]", "u_hub.smp_blank_entry[6]", "u_hub.smp_blank_entry[7]",
+          "u_hub.smp_in_channel[7]", "bc_mac_acc", "u_hub.smp_read_pointer[2]", "u_hub.token_entry[116]",
+          "u_hub.token_entry[218]", "u_hub.token_entry[38]", "u_hub.token_entry[85]"]
 reason = "ECO cells and flops on existing clock leaves, the changed register input, and scan neighbours of the new flops"
 
 [[goal]]

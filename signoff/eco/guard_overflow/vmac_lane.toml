@@ -79,10 +79,9 @@ reason = "clear pulses of the reserved status bits, unread (partition interface,
 [frozen]
 start = "build/vmac_lane/6_final.odb"
 keep = ["netlist", "clock_tree", "placement", "ports", "pins", "pin_order", "outline"]
-except = ["guard_overflow_*", "guard_flag", "clear[2]", "u_accum.operand_sign*", "u_accum.sum_sign*",
-          "u_accum.near_limit*",
-          "_45396_",
-          "beat_slot[11]", "g_bank[0].u_bank.read_addr[7]", "u_accum.operand_select[11]",
+except = ["guard_overflow_*", "clear[2]", "guard_flag", "u_accum.near_limit[0]", "u_accum.near_limit[1]",
+          "u_accum.operand_sign[0]", "u_accum.operand_sign[1]", "u_accum.sum_sign[0]", "u_accum.sum_sign[1]",
+          "_45396_", "beat_slot[11]", "g_bank[0].u_bank.read_addr[7]", "u_accum.operand_select[11]",
           "u_accum.operand_select[21]", "u_accum.operand_select[22]", "u_accum.operand_select[41]",
           "u_accum.token_value[102]"]
 reason = "ECO cells and flops on existing clock leaves, the output buffer of status[2], and scan neighbours of the new flops"
