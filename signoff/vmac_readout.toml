@@ -30,6 +30,40 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 # PORT BUDGETS
 
+# The lane buses are launched only by the lanes' output registers, so their minimum input delay is the
+# earliest launch less the top's unshared clock derates and a margin: 14 ps for the near lanes and 40 ps
+# for the far lanes, whose buses cross a near lane's feedthrough (Clevedon-VMAC design plan, Timing
+# budgets). As shares of the 1017.25 ps period, rounded up, they are 1.377% and 3.933%, and the shift mode's period
+# only widens them.
+
+[[timing.port]]
+name = "lane1_*"
+input_pct = [1.377, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "lane2_*"
+input_pct = [1.377, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "lane0_*"
+input_pct = [3.933, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "lane3_*"
+input_pct = [3.933, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # Every other port is registered inside, so the partition keeps 30% of the period on each side.
 
 [[timing.port]]
