@@ -33,8 +33,8 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # The lane buses are launched only by the lanes' output registers, so their minimum input delay is the
 # earliest launch less the top's unshared clock derates and a margin: 14 ps for the near lanes and 40 ps
 # for the far lanes, whose buses cross a near lane's feedthrough (Clevedon-VMAC design plan, Timing
-# budgets). As shares of the 1017.25 ps period, rounded up, they are 1.377% and 3.933%, and the shift mode's period
-# only widens them.
+# budgets). As shares of the 1017.25 ps period, rounded up, they are 1.377% and 3.933%. The shift
+# mode's longer period only widens them.
 
 [[timing.port]]
 name = "lane1_*"
