@@ -97,7 +97,7 @@ detailed_route \
 # ELECTRICAL REPAIR ON THE NEW ROUTES
 # The full reroute took a few long nets past the slew limit that the repair above had kept them under
 # (4 pins up to 0.368 ns at SS, run 016). The routes are extracted again and repaired, and only the nets
-# of the new or resized cells are routed again, in up to three rounds. A round's new buffer is sized on
+# of the new or resized cells are routed again, in rounds. A round's new buffer is sized on
 # estimated wires, and one BUFx2 left to drive a 160 um detour came out at 0.351 ns (run 019), so these
 # rounds keep a fifth of the limits back. Setup and hold are repaired in each round as well, because
 # wires split by the repair cost a scan output 27 ps of setup (run 020).
@@ -155,9 +155,11 @@ proc electrical_round {round} {
 }
 
 # The delay cells are barred again: freed for hold repair, they served this repair as weak buffers on
-# 100 um wires (22 pins over the slew limit, run 018).
+# 100 um wires (22 pins over the slew limit, run 018). The rounds go on until one changes nothing, at most
+# six: in run 027 the third round still resized two cells, and the reroute of their nets left one pin at
+# 0.336 ns against 0.32 ns with no round after it.
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   if {![electrical_round $round]} break
 }
 
