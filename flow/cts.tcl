@@ -187,6 +187,14 @@ puts "SRAM input hold: $sram_hold_buffers buffers"
 repair_timing -setup -setup_margin 20
 repair_hold -max_buffer_percent 40
 
+# PORT BUFFERS
+# A port whose only load is now a delay cell keeps that cell as its buffer; the hold that the buffer gave
+# is repaired again.
+if {[remove_port_buffers_behind_hold]} {
+  estimate_parasitics -placement
+  repair_hold -max_buffer_percent 40
+}
+
 # LEGAL PLACEMENT
 detailed_placement
 check_placement -verbose

@@ -65,3 +65,43 @@ proc repair_hold {args} {
     repair_timing -hold -hold_margin $::scan_hop_margin {*}$args
   }
 }
+
+# PORT BUFFERS BEHIND HOLD CELLS
+# Placement buffers every input port. Where hold repair then puts a delay cell between the port and its
+# buffer, the delay cell is the port's only load and serves as its buffer, so the buffer behind it is taken
+# out and its loads moved to the delay cell's output. The hold delay that the buffer gave is lost, so the
+# caller repairs hold again. Returns the number of buffers taken out.
+proc remove_port_buffers_behind_hold {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set loads [lmap iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} continue
+    set delay_cell [[lindex $loads 0] getInst]
+    if {![string match {HB*} [[$delay_cell getMaster] getName]]} continue
+    set delay_net [[$delay_cell findITerm Y] getNet]
+    set next [lmap iterm [$delay_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $next] != 1} continue
+    set buffer [[lindex $next 0] getInst]
+    if {![string match {input*} [$buffer getName]] || ![string match {BUF*} [[$buffer getMaster] getName]]} continue
+    set buffer_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $delay_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr removed
+  }
+  puts "port buffers behind hold cells: $removed taken out"
+  return $removed
+}

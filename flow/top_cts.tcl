@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/route_report.tcl
 source flow/top_clock.tcl
+source flow/hold.tcl
 define_top_scenes
 load_design $::env(IN_ODB)
 set block [ord::get_db_block]
@@ -188,6 +189,14 @@ report_partition_clocks $clock_report
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+# PORT BUFFERS
+# As in the partitions: a port whose only load is now a delay cell keeps that cell as its buffer, and the
+# hold that the buffer gave is repaired again.
+if {[remove_port_buffers_behind_hold]} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+}
 
 # LEGAL PLACEMENT
 detailed_placement
