@@ -18,12 +18,13 @@ set west_pin_span {4 105}
 # default cuts break the deck's spacing on V6 in the rail stacks (12,840 markers, run 013) and on V8.
 # The IR solver feeds each partition at the middle of its M6 supply pins, so an M7 pair and an M9 pair
 # stand over every partition's centre and the M8 pairs follow the partitions' 5.4 um pin rows. The
-# offsets must be derived again when a partition's width or a channel changes. M7 is the top's only signal layer over the partitions, so its straps are
-# 0.16 um, the narrowest width that keeps the drop under 1.6%. They stand on the M7 track grid (0.064 um
-# from x = 0.016 um): a pitch of 157 tracks (10.048 um), a strap and its gap of 4 tracks (0.256 um), and
-# an offset from the core's edge (0.216 um) that puts the first VSS strap's centre on track 8 (0.528 um).
-# Each strap then covers three tracks whole and leaves the next ones free. The pairs' centres lie within
-# 0.224 um of the partitions' centres (0.224, 0.048, -0.008, -0.040 and -0.216 um, west to east).
+# offsets must be derived again when a partition's width or a channel changes. M7 is the top's only
+# signal layer over the partitions, so its straps are 0.16 um, the narrowest width that keeps the drop
+# under 1.6%. They stand on the M7 track grid (0.064 um from x = 0.016 um): a pitch of 157 tracks
+# (10.048 um), a strap and its gap of 4 tracks (0.256 um), and an offset from the core's edge (0.216 um)
+# that puts the first VSS strap's centre on track 8 (0.528 um). Each strap then covers three tracks whole
+# and leaves the next ones free. The pairs' centres lie within 0.224 um of the partitions' centres
+# (0.224, 0.048, -0.008, -0.040 and -0.216 um, west to east).
 set top_straps {
   M7 {width 0.16 spacing 0.096 pitch 10.048 offset 0.312}
   M8 {width 1.6 spacing 1.0 pitch 5.4 offset 0.701}
