@@ -70,10 +70,16 @@ proc repair_hold {args} {
 # Placement buffers every input port. Where hold repair then puts a delay cell between the port and its
 # buffer, the delay cell is the port's only load and serves as its buffer, so the buffer behind it is taken
 # out and its loads moved to the delay cell's output. The hold delay that the buffer gave is lost, so the
-# caller repairs hold again. Returns the number of buffers taken out.
+# caller repairs hold again. Only a buffer whose loads lie within port_buffer_reach of the delay cell goes:
+# where the delay cell had to drive the lane's 85 um scan_in[0] wire, global route's repair resized it to
+# a buffer and hold at extraction was 12.5 ps below the route's estimate (-2.5 ps, run 035). Returns the
+# number of buffers taken out.
+set port_buffer_reach 10.0
+
 proc remove_port_buffers_behind_hold {} {
   set block [ord::get_db_block]
   set removed 0
+  set kept 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
     set loads [lmap iterm [[$bterm getNet] getITerms] {
@@ -92,6 +98,18 @@ proc remove_port_buffers_behind_hold {} {
     set buffer [[lindex $next 0] getInst]
     if {![string match {input*} [$buffer getName]] || ![string match {BUF*} [[$buffer getMaster] getName]]} continue
     set buffer_net [[$buffer findITerm Y] getNet]
+    lassign [$delay_cell getLocation] x y
+    set reach 0
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+    }
+    if {[ord::dbu_to_microns $reach] > $::port_buffer_reach} {
+      incr kept
+      continue
+    }
     foreach iterm [$buffer_net getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
@@ -102,6 +120,6 @@ proc remove_port_buffers_behind_hold {} {
     odb::dbNet_destroy $buffer_net
     incr removed
   }
-  puts "port buffers behind hold cells: $removed taken out"
+  puts "port buffers behind hold cells: $removed taken out, $kept kept for their loads beyond $::port_buffer_reach um"
   return $removed
 }
