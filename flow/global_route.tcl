@@ -30,9 +30,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# The kit's delay cells serve hold repair, as after the tree.
+# The kit's delay cells serve hold repair, as after the tree. Setup keeps the tree stage's 20 ps margin:
+# with 10 ps the lane's worst output path (rd_data[193], an INVx2 driving 27.5 fF to a placement buffer)
+# lost 15.4 ps from the global route's estimate to extraction and ended at -4.6 ps (run 035's second try).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_hold -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
