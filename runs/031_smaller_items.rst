@@ -70,15 +70,78 @@ of run 027, by tracing each hold cell back to its source:
      - 173
      - ``smp_data`` 83, ``cmd_data`` 35, ``reg_wdata`` 32, ``reg_addr`` 10, others 13
 
-That is 1,033 input buffers on the strip (4 x 110 + 420 + 173) that could give way to the delay cell
-behind them. Run 022 found that taking them out of the readout at a 0 ps budget brought 567 hold cells
-back for 819 buffers. The change was not tried in this release: it needs sign-off's electrical check
-(a buffer or pad at each port that switches) to accept a delay cell as the port's buffer, which no
-run has shown, and a rebuild of every level.
+That is 1,033 input buffers on the strip (4 x 110 + 420 + 173). Run 022 found that taking them out of
+the readout at a 0 ps budget brought 567 hold cells back for 819 buffers.
+
+Trial on the readout
+~~~~~~~~~~~~~~~~~~~~
+
+First timed on the readout's tree-stage database in memory, by a scratch script that moved each
+buffer's loads to the delay cell's output and timed hold at FF on placement estimates before and after:
+417 buffers behind delay cells, a mean loss of 12.1 ps of hold through them, and 38 of their ports below
+the 10 ps margin against 12 before. The tree stage (``flow/cts.tcl``)
+then takes the buffers out after its hold repair (``remove_port_buffers_behind_hold`` in
+``flow/hold.tcl``) and repairs hold again. The readout built so from run 027's placement at commit
+00f1d61, in a build of its own::
+
+    [INFO RSZ-0032] Inserted 417 hold buffers.
+    [INFO RSZ-0032] Inserted 62 hold buffers.
+    port buffers behind hold cells: 417 taken out
+    scan hops within a clock group: 3700 of 3702 SI pins
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+
+``signoff run signoff/vmac_readout.toml --only timing`` on its final database passed every item of the
+timing group, with the delay cells as the ports' buffers (``electrical`` 13 of 13)::
+
+    figures: period_ns=1.0172 setup_slack_ns=0.045164 hold_slack_ns=0.004805 timed_endpoints=15140 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - readout
+     - run 027
+     - trial
+   * - input port buffers
+     - 819
+     - 402
+   * - hold cells (``hold``)
+     - 498
+     - 510
+   * - placed cells
+     - 20,494
+     - 20,089
+   * - setup SS / hold FF, sign-off (ps)
+     - +57.8 / +5.2
+     - +45.2 / +4.8
+
+The readout's setup fell by 12.6 ps, since a delay cell now drives each bus register without a buffer;
+it stays above the lane's. The change was taken, in the partitions' tree stage and in the top's
+(``flow/top_cts.tcl``).
+
+The first try of run 035 (commit 5f05e47) took out 110 buffers in the lane (27 delay cells came back)
+and 165 in the top. Its final lane missed hold at FF in the flow's own report::
+
+    u_accum.addend_real[22]/SI (SDFHx1_ASAP7_75t_L)  144.82  142.36   -2.46 (VIOLATED)
+
+    scan_in[0] (in)                     115.1
+    hold3440/Y (BUFx2_ASAP7_75t_L)      135.2     20.1
+    u_accum.addend_real[22]/SI          142.4      7.2   slew 41.0 ps
+
+The delay cell at ``scan_in[0]`` was left to drive the buffer's 85 um wire to the first flop of the
+chain; global route's ``repair_design`` resized it from HB4xp67 to BUFx2, and the path lost 12.5 ps
+from global route's estimate to extraction. On the tree-stage databases, of the ports whose only load
+is a delay cell, the loads behind 17 of the lane's 110, 7 of the readout's 417 and 41 of the top's 168
+lay more than 10 um from the delay cell (the longest: lane 85 um, readout 31 um, top 120 um). A buffer now goes only where its loads lie within
+10 um of the delay cell (``port_buffer_reach`` in ``flow/hold.tcl``); on the lane's tree-stage database
+93 of the 110 go. The try was stopped, and run 035 built every level again with the rule:
+
+@PORTBUF@
 
 Not checked
 -----------
 
-- Neither item was built alone; the trees' figures come from run 027, which also changed the scan
-  order, the hop margin and the readout's budgets.
-- The port buffers were counted, not removed.
+- Neither item was built alone in the closing run; the trees' figures come from run 027, which also
+  changed the scan order, the hop margin and the readout's budgets, and the port buffers' from run 035
+  against run 027.
+- A delay cell that global route's hold repair puts in front of a port buffer stays; run 035 counts
+  them.
