@@ -11,7 +11,7 @@ the ECO revision, with the same outline and pins. The ports and their
 behaviour are specified in the interface note (Clevedon-VMAC interface).
 
 Both revisions are signed off at every level, with the release bars. The
-release note (Clevedon-VMAC release 1.0) names the commit and the run that
+release notes (Clevedon-VMAC releases) name the commit and the run that
 gave the figures, and the weaknesses that fail no check.
 
 Placement

@@ -1,15 +1,134 @@
-Clevedon-VMAC release 1.0
-=========================
+Clevedon-VMAC releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power of the release 1.0 strip at their causes and ships both revisions
+again. The RTL, the function, ``CONTEXTS``, the sign-off configurations' bars and the two ECOs are those
+of release 1.0; the netlists from synthesis are equal.
+
+What changed
+~~~~~~~~~~~~
+
+- Scan chains are stitched by clock gate: within each chain's region, the flops of the ungated tree and
+  then of one gate after another, so that a hop crosses a gate only at a group boundary (Clevedon-VMAC
+  design plan, Clocks, resets and scan; run 028).
+- Scan hops within one clock group are repaired to a hold margin of 8 ps, above the loss from global
+  route to extraction that the lane measured; every other endpoint keeps 10 ps (run 030).
+- The readout's lane buses have minimum input budgets from the fastest launch that can drive them in
+  the strip: 14 ps from the near lanes, 40 ps from the far lanes (Clevedon-VMAC design plan, Timing
+  budgets; run 029). Every other partition input keeps 0 ps.
+- The partitions' clock trees have no dummy loads (run 031).
+- The top's M7 straps stand on the M7 track grid (Design review, R28; run 032).
+- The ECO scripts ran unchanged in method on the new base, with their ``[frozen]`` lists taken again
+  from their reports (``make eco-frozen``; run 033).
+
+- Port buffers behind delay cells: where hold repair put a delay cell between an input port and its
+  buffer, and the buffer's loads lie within 10 um of the delay cell, the buffer is taken out and the
+  delay cell serves as the port's buffer (run 031).
+
+Commit and run
+~~~~~~~~~~~~~~
+
+Release 1.1 is not signed off. Its closing run, run 035, was ``make signoff SIGNOFF_RELEASE=1
+SIGNOFF_RERECORD=1`` at commit a03ad41 in a clean clone with an empty ``build/``, on 8 threads a level
+(09:06 UTC on 2026-12-26 to @END@). Before the ECO revision's sign-off runs began, its checkout moved on
+to commit 2c13c02 for the ECO configurations' ``[frozen]`` except lists from this base's ECO reports
+and for ``signoff/pending``. Two earlier tries of the run were stopped when a partition's final report
+showed a miss, and run 027 before them was cut off by a machine stop (Runs, runs 027 and 035).
+
+Sign-off with the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every configuration was first run with ``--record``, which wrote ``runs/signoff.csv`` again, then
+with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - level
+     - verdict (``--release``)
+     - setup SS / hold FF (ps)
+   * - base
+     - vmac_lane
+     - SIGNOFF FAIL (28 passed; ``clocks``: clock-pin slew 63.13 ps at TT against 60 ps on 4 pins)
+     - +9.6 / +6.0
+   * - base
+     - vmac_readout
+     - SIGNOFF FAIL (28 passed; ``electrical``: slew 0.334 ns at FF against 0.32 ns on 37 pins of one
+       net)
+     - +44.6 / +4.9
+   * - base
+     - vmac
+     - SIGNOFF FAIL (29 passed; ``levels``: both partitions failed)
+     - +42.4 / +6.0
+@ECO_REL@
+
+Checks of the project's own, run by the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - ECO revision
+   * - flat timing (setup SS; hold FF func / shift)
+     - +36.89 ps; +1.00 / -2.47 ps (fail)
+     - @FLAT_ECO_REL@
+   * - scan shift through every chain of the final netlists
+     - pass: top 12 chains, partitions 2 each
+     - @SCAN_ECO_REL@
+   * - four-state reset simulation
+     - pass, 19 control outputs
+     - pass on the RTL of each step
+   * - IR sum, top and worst partition against 2.5%
+     - 1.23% (top 0.92%, lane 0.32%)
+     - @IR_ECO_REL@
+   * - floorplan checks of the partitions, checks of the top
+     - pass
+     - not run: the ECOs keep the floorplan
+
+Figures
+~~~~~~~
+
+The strip has 132,045 placed cells against 142,579 in release 1.0 (45 over the recovery target of
+132,000), and draws 150.8 mW at TT on the ``workload`` bench against 151.6 mW; the lane 32.6 mW
+(32.7), the readout 16.5 mW (16.6). The SLVT share is 6.3% in the lane, 4.2% in the readout and 6.5%
+in the top. Runs 034 and 035 give the figures by level and kind.
+
+Pending rows
+~~~~~~~~~~~~
+
+``signoff/pending`` lists each miss of run 035 with its figure and cause: the lane's clock-pin slew, the
+readout's slew at FF, flat hold at FF in shift mode, and the strip's 45 cells over the target@PEND_ECO@.
+The top failed ``levels`` only because its partitions failed.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` in run 035's checkout wrote the views of both 1.1 revisions into ``build/handoff``
+(@HANDOFF@); they are built, not committed.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of this commit, ``make signoff SIGNOFF_RELEASE=1`` rebuilds both revisions and
+runs every check above against ``runs/signoff.csv``, which run 035 wrote.
+
+Release 1.0
+-----------
 
 Release 1.0 ships both revisions of the block: the base, and the ECO revision, which carries the
 specification's two late changes (blanked samples, then guard overflow) as ECOs on the routed base.
 
 Commit and run
---------------
+~~~~~~~~~~~~~~
 
-The release is the commit that carries this note. Its RTL, scripts and sign-off configurations are
-those of commit 1be6ec0; the commits after it change only the records in ``runs/``, the README and
-the documents in ``doc/``, none of which a build stage reads. The RTL is frozen at 179cdb1.
+Release 1.0 is commit 6638c02. Its RTL, scripts and sign-off configurations are those of commit
+1be6ec0; the commits between change only the records in ``runs/``, the README and the documents in
+``doc/``, none of which a build stage reads. The RTL is frozen at 179cdb1.
 
 Every figure comes from run 025, ``make signoff`` from a clean clone into an empty ``build/`` on 8
 threads a level. It built the base at commit 5f19365 (19:50 to 21:16 UTC on 2026-12-25) and was stopped
@@ -21,7 +140,7 @@ checkout wrote every view of both revisions. The run's record (Runs, run 025) gi
 by level.
 
 Sign-off with the release bars
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` runs every check, fails on any open item, and compares the run's main
 figures with ``runs/signoff.csv`` (within 2%). Each ECO configuration had no row there, so it was run
@@ -94,12 +213,13 @@ Checks of the project's own, run by the same ``make signoff``:
      - not run: the ECOs keep the floorplan
 
 Pending rows
-------------
+~~~~~~~~~~~~
 
-``signoff/pending`` is empty: no check fails, and nothing is open at any level of either revision.
+At release 1.0, ``signoff/pending`` was empty: no check failed, and nothing was open at any level of
+either revision.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 These fail no check and are not pending rows. Each stands in the README with its run.
 
@@ -114,7 +234,7 @@ These fail no check and are not pending rows. Each stands in the README with its
   views rest on).
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds, for both revisions and every level, the GDS, the LEF abstract, Liberty at SS,
 TT and FF, the netlist, SPEF per corner and the SDC of each mode, into ``build/handoff``; they are
@@ -122,8 +242,9 @@ built, not committed. Clevedon-VMAC integration says how to place and connect th
 between the revisions.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
-From a clean checkout, ``make signoff SIGNOFF_RELEASE=1`` rebuilds both revisions and repeats every
-run above; stages are redone when the content of their inputs changes, at a fixed 8 threads.
-``make handoff`` then writes the views.
+``git checkout 6638c02`` and ``make signoff SIGNOFF_RELEASE=1`` into an empty ``build/`` rebuild both
+revisions of release 1.0 and repeat every run above against that commit's ``runs/signoff.csv``; stages
+are redone when the content of their inputs changes, at a fixed 8 threads. ``make handoff`` then writes
+the views.

@@ -314,3 +314,96 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - 0
      - 70,711 die (strip)
+   * - 026
+     - vmac_lane, vmac_readout, vmac (release 1.0 layouts); two stopped tries of the recovery
+     - timing of the final layouts at FF; tries stopped at the partitions
+     - not judged
+     - 
+     - scan hop loss to extraction: 1% tail 3.28 ps, worst 7.16 ps near the margin
+     - 
+     - 
+     - 
+   * - 027
+     - all levels, base
+     - ``make signoff`` from a clean checkout, cut off by a machine stop; lane and readout signed off
+       with ``--release``, the top's record run failed one slew
+     - lane +22.7, readout +57.8
+     - 0
+     - lane +5.8, readout +5.2; flat +2.55 / +0.36
+     - 0
+     - 0
+     - 
+   * - 028
+     - vmac_lane
+     - scan chains by clock gate, judged at global route and on run 027's final lane
+     - +12.7 (global route)
+     - 0
+     - +8.0 (global route)
+     - 0
+     - 
+     - 
+   * - 029
+     - vmac_readout
+     - minimum input budgets of the lane buses, run 027
+     - +57.8
+     - 0
+     - +5.2
+     - 0
+     - 
+     - 
+   * - 030
+     - vmac_lane, vmac_readout
+     - hold margin of scan hops (8 ps), run 027
+     - 
+     - 
+     - worst SI +5.79 (lane)
+     - 
+     - 
+     - 
+   * - 031
+     - vmac_lane, vmac_readout, vmac
+     - trees without dummy loads (run 027); port buffers behind delay cells, readout trial to
+       ``signoff run --only timing``
+     - readout trial +45.2
+     - 0
+     - readout trial +4.8
+     - 0
+     - 
+     - 
+   * - 032
+     - vmac
+     - M7 straps on the M7 track grid, run 035
+     - +42.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 
+   * - 033
+     - vmac_lane, vmac (ECO revisions)
+     - both ECOs on the 1.1 base, run 035
+     - @ECO033@
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 034
+     - all levels
+     - ``make cell-breakdown`` on run 035's final databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 132,045 placed cells (strip)
+   * - 035
+     - all levels, base and ECO revision
+     - ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout; SIGNOFF FAIL at
+       every base level (lane clocks, readout electrical, top levels)
+     - lane +9.6, readout +44.6, top +42.4; flat +36.89
+     - 0
+     - lane +6.0, readout +4.9, top +6.0; flat +1.00 / -2.47 (shift, a miss)
+     - 0
+     - 0
+     - 70,711 die (strip)

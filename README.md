@@ -18,83 +18,121 @@ floorplan, clocking; Clevedon-VMAC interface: ports, commands, registers, resets
 
 ## Status
 
-Release 1.0. Every figure below comes from run 025: `make signoff` from a clean clone into an empty
-`build/`, which built the base at commit 5f19365 and, at commit 1be6ec0 in the same checkout, built the ECO
-revision on it and ran `signoff run --release` on every level of both revisions and every check of our
-own (the run's record says why it ran in two parts, and that no base stage ran twice). The base's final
-databases, GDS and netlists are byte for byte those of the stage-by-stage build of runs 015 to 021.
+Release 1.0 (commit 6638c02) is the release that is signed off. Release 1.1 is not: its closing run
+(run 035) gave SIGNOFF FAIL at every level of the base, on two marginal electrical misses in the
+partitions, and the levels check failed the top on them. The misses stand in `signoff/pending`.
 
-| level | base | ECO revision |
-|---|---|---|
-| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) |
-| `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout |
-| `vmac` | SIGNOFF PASS, release (30 passed) | blanked samples: SIGNOFF PASS, release (31 passed); with guard overflow: SIGNOFF PASS, release (31 passed) |
+Release 1.1 recovers area and power of the release 1.0 strip at their causes: scan chains stitched by
+clock gate, a hold margin of their own for scan hops, minimum input budgets on the readout's lane buses,
+partition clock trees without dummy loads, and no port buffer behind a delay cell that can serve as one
+within 10 um. The top's M7 straps now stand on the M7 track grid. The RTL, the function, `CONTEXTS` and
+every sign-off bar are those of release 1.0.
 
-`signoff/pending` is empty: no check fails, and no item is open.
+Every 1.1 figure comes from run 035: one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` at commit
+a03ad41 in a clean clone, with `build/` a link to an empty folder. It built the base, recorded every
+level of both revisions (`--record`, which rewrote `runs/signoff.csv`), ran each again with the release
+bars (`--release`), built the ECO revision on the new base and ran every check of our own. Before the
+ECO revision's sign-off runs began, the checkout was moved on to commit 2c13c02, whose ECO
+configurations carry the `[frozen]` except lists that `make eco-frozen` wrote from this base's ECO
+reports and whose `signoff/pending` lists the base's misses; the other changes between the two commits
+are records, which no stage or run reads. @RUN_RESULT@
 
-| target (specification) | limit | base | ECO revision |
-|---|---|---|---|
-| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat, extracted, every level +24.38 ps | lane +19.5 ps, top +31.2 ps (blanked samples) and +31.7 ps (with guard overflow); flat +24.38 ps and +19.54 ps |
-| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 ps (func), +2.05 ps (shift) | lane +6.6 ps, top +8.6 ps and +6.6 ps; flat +5.23 / +1.77 ps and +5.15 / +1.86 ps (func / shift) |
-| throughput | 4 complex MACs per cycle | 4.0 (bench run `workload`) | 4.0, and 4.0 with blanked beats in the stream |
-| readout rate | 1 result per cycle | 1.0 | 1.0 |
-| readout latency | at most 20 cycles | 18 | 18 |
-| cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 logic cells; 28,282 / 20,984 / 8,467 placed | 23,103 / 18,375 / 6,702 logic cells; 28,310 / 20,984 / 8,582 placed |
-| placed cells, whole strip | about 120,000 | 142,579 placed from 117,347 logic cells (see below) | 142,806 placed from 117,489 logic cells |
-| SRAMs | 13 | 13 (8 coefficient banks, 4 spill, 1 result queue) | 13 |
-| starting utilization, lane / readout | 45% / 48% | 45.0% / 48.0% at the floorplan | unchanged |
-| outline | strip of about 6:1 | 648.864 x 108.976 um (5.95:1, 70,711 um2); lanes 130.464 x 92.88 um, readout 70.416 x 92.88 um | unchanged |
-| channels between partitions | at most 12 um | 10.032 to 10.056 um | unchanged |
-| SLVT share | at most 32% of cells | top 6.4%; the partitions pass sign-off's Vt check | sign-off's Vt check passes at every level |
-| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% |
-| power at TT, workload | none stated | 151.6 mW for the strip, of it 32.7 mW a lane and 16.6 mW the readout | 151.7 mW for the strip, of it 32.7 mW a lane |
-| routing layers | partitions M1 to M6, top M1 to M7 | partitions M2 to M6, supply pins on M6; top M2 to M7, supply pins on M9 | unchanged |
-| coverage | 90% lines and branches | 100% lines, 100% branches | 100% lines, 100% branches |
-| mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% |
-| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | blanked samples: top 47 added, 0 moved; guard overflow: lane 28 added, 0 moved, top 88 added, 0 moved |
+| level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 035) | 1.1 ECO revision |
+|---|---|---|---|---|
+| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF FAIL, release (28 passed; `clocks`: clock-pin slew 63.13 ps at TT against 60 ps on 4 pins) | @V_ELANE@ |
+| `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF FAIL, release (28 passed; `electrical`: slew 0.334 ns at FF against 0.32 ns on 37 pins of one net) | the base's readout |
+| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF FAIL, release (29 passed; `levels`: both partitions failed) | ECO 1: @V_E1@; ECO 2: @V_E2@ |
+
+| target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base | 1.1 ECO revision |
+|---|---|---|---|---|---|
+| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +9.6 ps, readout +44.6 ps, top +42.4 ps; flat +36.89 ps | @SETUP_ECO@ |
+| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +6.0 ps, readout +4.9 ps, top +6.0 ps; flat +1.00 / -2.47 ps (func / shift: a miss) | @HOLD_ECO@ |
+| throughput | 4 complex MACs per cycle | 4.0 (bench run `workload`) | 4.0, and 4.0 with blanked beats | 4.0 | 4.0, and 4.0 with blanked beats |
+| readout rate / latency | 1 result per cycle / at most 20 cycles | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 |
+| logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,702 | 23,060 / 18,375 / 6,732 | @LOGIC_ECO@ |
+| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,900 / 20,090 / 8,355 | @PLACED_ECO@ |
+| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 132,045 (45 over the recovery target) | @STRIP_ECO@ |
+| SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.3% / 4.2% / 6.5% | @SLVT_ECO@ |
+| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | @IR_ECO@ |
+| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | @POWER_ECO@ |
+| SRAMs | 13 | 13 | 13 | 13 | 13 |
+| starting utilization, lane / readout | 45% / 48% | 45.0% / 48.0% | unchanged | 45.0% / 48.0% | unchanged |
+| outline | strip of about 6:1 | 648.864 x 108.976 um (5.95:1); lanes 130.464 x 92.88 um, readout 70.416 x 92.88 um | unchanged | unchanged | unchanged |
+| channels between partitions | at most 12 um | 10.032 to 10.056 um | unchanged | unchanged | unchanged |
+| routing layers | partitions M1 to M6, top M1 to M7 | partitions M2 to M6, supply pins on M6; top M2 to M7, supply pins on M9 | unchanged | unchanged | unchanged |
+| coverage | 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | @MUT_ECO@ |
+| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | @ECO_SIZE@ |
 
 The RTL is frozen at commit 179cdb1 (Clevedon-VMAC design plan, RTL freeze). The outlines come from the
-frozen RTL's netlist at the starting utilizations (run 015). Synthesis repeats exactly: two syntheses of
-every level from empty folders give the same netlist (run 014).
+frozen RTL's netlist at the starting utilizations (run 015). Synthesis repeats exactly (run 014), and the
+1.1 netlists equal those of 1.0.
 
-The strip has 142,579 placed cells against the specification's about 120,000, and 117,347 logic cells
-from synthesis, within 3% of the estimate. The difference is hold delay cells (about 2,500 a lane), port
-buffers, repair buffers and the clock trees. The partitions' input budgets start at 0 ps (the locked
-limits), so every partition input needs hold delay of its own, and scan shift paths take hold cells
-between neighbouring flops. The breakdown of each level is in run 022 (`make cell-breakdown`).
+Where the cells went, by level and kind, is in runs 022 (1.0) and 034 (1.1, `make cell-breakdown`). The
+gain by cause, on the strip of the base (1.0 from runs 025 and 028, 1.1 from run 035; power at TT on the
+`workload` bench from the sign-off runs, which give no figure by cause):
 
-Closed: the specification and its reviews (rows R1 to R31), the reference model and test cases, the RTL
+| cause | record | placed cells | power at TT |
+|---|---|---|---|
+| scan chains by clock gate, scan hops repaired to 8 ps | runs 028, 030 | lane: cells on scan hops 2,278 to 131 each (-8,588 on the strip); readout 154 to 78 (-76) | not measured apart: run 027 with the next two rows gave lane 32.72 to 32.58 mW, readout 16.58 to 16.52 mW |
+| minimum input budgets of the readout's lane buses | run 029 | far-bus hold cells 402 to 3 (-399) | in run 027's figures |
+| partition trees without dummy loads | run 031 | clock tree cells 591 to 420 a lane, 226 to 212 in the readout (-698) | in run 027's figures |
+| port buffers behind delay cells within 10 um | runs 031, 035 | taken out, delay cells back: lane 92 and 27 (-260 for four), readout 416 and 13 (-403), top 207 and 4 (-203) | lane 32.58 to 32.56 mW, readout 16.52 to 16.51 mW (run 027 against run 035) |
+| top M7 straps on the track grid | run 032 | none | none; the top's static drop 0.83% to 0.92% |
+| all, strip | runs 034, 035 | 142,579 to 132,045 (-10,534) | 151.6 to 150.8 mW |
+
+The rows add to 10,627 cells; the other kinds of cells rose by 93 in all.
+
+Closed: the specification and its reviews (rows R1 to R38), the reference model and test cases, the RTL
 of every unit, the testbench with coverage and mutants, repeatable synthesis, the 6:1 outline, the top's
-clock by register groups and its power grid, sign-off of every level of the base and of the ECO
-revision from one clean checkout, with the release bars, the hand-off views of both revisions
-(`make handoff`, run 025) and the integration note.
+clock by register groups and its power grid on the M7 track grid, sign-off of every level of both
+revisions of release 1.0 with the release bars, and the integration note. The hand-off views of both 1.1
+revisions were written by `make handoff` in run 035's checkout.
 
-Open, and listed as weaknesses rather than pending rows, since no check fails on them:
+Open, in `signoff/pending` (run 035):
 
-- the placed cells: 142,579 against about 120,000; run 022 measured a scan-hop hold margin that would save
-  about 2,270 cells, which is not in the flow, because it would rebuild every signed-off level;
-- two mutation survivors that no check written from the specification can fail (a token path that adds one
-  cycle within the latency limit, and a rounding pair that needs sums of 2^100), listed in run 012;
+- `vmac_lane` clocks: one leaf of 22 flops on 96 um of wire gives 63.13 ps of clock-pin slew at TT
+  against 60 ps (4 pins); the same tree passed in run 027, before the port buffer change moved the
+  detailed route.
+- `vmac_readout` electrical: one BUFx10 from the placement repair drives 92 loads over 99 um, 0.334 ns
+  at FF against 0.32 ns (37 pins); the partitions' repair keeps only a tenth of the limit back on
+  estimated wires.
+- `vmac` levels, on the two misses above; every other check of the top passed.
+- flat hold at FF in shift mode: -2.47 ps from the top's port `smp_data[72]` into a lane's stream
+  register, once the lane's port buffer was gone (run 027: +0.36 ps).
+- the strip has 132,045 placed cells, 45 over the recovery target of 132,000.
+@OPEN_ECO@
+
+Weaknesses that fail no check:
+
+- two mutation survivors that no check written from the specification can fail (a token path that adds
+  one cycle within the latency limit, and a rounding pair that needs sums of 2^100), listed in run 012;
 - a READ behind four waiting LOAD commands exceeds the latency limit; the interface note excludes that
   case (review row R24);
-- the top's M7 straps lie off the M7 track grid (review row R28); routing and drc cover it;
 - every figure at SS or FF that rests on an SRAM arc is an estimate, since the SRAMs have a typical view
-  only (Clevedon-VMAC integration, What the views rest on).
+  only (Clevedon-VMAC integration, What the views rest on);
+- the partitions' timing views carry one clock-to-output for both analyses, a few picoseconds late for
+  hold, so the top's own hold at partition outputs is optimistic by that much; flat timing is the check
+  (review row R32).
+
+Release 1.0 is commit 6638c02. It rebuilds with `git checkout 6638c02` and `make signoff
+SIGNOFF_RELEASE=1` from an empty `build/`, against the record in that commit's `runs/signoff.csv`.
 
 ## Checks of our own
 
 Each was seen to fail on a bad input. `make signoff` runs them on the final layouts of both revisions.
 
-| target | checks | base, run 025 | ECO revision, run 025 |
-|---|---|---|---|
-| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
-| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
-| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | pass: setup +24.38 ps at SS; hold +5.05 ps (func), +2.05 ps (shift) at FF | pass: blanked samples +24.38 ps, +5.23 / +1.77 ps; with guard overflow +19.54 ps, +5.15 / +1.86 ps (setup; hold func / shift) |
-| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | pass: 0.83% + 0.32% = 1.15% | pass: 0.83% + 0.32% = 1.15% after each ECO step |
-| `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | not run (the ECOs keep the floorplan) |
-| `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | not run (the ECOs keep the floorplan) |
-| `make ir-top` | the top's static IR estimate on its floorplan, with the worst path by layer | 0.83% on VSS, 0.73% on VDD (run 017) | not run |
-| `make cell-breakdown` | placed cells of every level by kind | run 022 | not run |
+| target | checks | 1.0 (run 025) | 1.1 base (run 035) | 1.1 ECO revision (run 035) |
+|---|---|---|---|---|
+| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | @X_ECO@ |
+| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | @SCAN_ECO@ |
+| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +36.89 ps; hold +1.00 ps (func), **fail** -2.47 ps (shift) | @FLAT_ECO@ |
+| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | @IRS_ECO@ |
+| `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
+| `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) |
+| `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | run 034 | run 034 |
+| `make hop-loss-<level>` | hold slack of every SI pin at global route and after extraction, and the loss | run 026 | runs 028, 030 | - |
+| `make congestion-picture-<level>` | the congestion map of a partition's global route | - | run 028 | - |
 
 ## Test command
 
@@ -104,19 +142,22 @@ It runs the reference model's own tests, the four-state reset check, `signoff ru
 lock,design,bench,coverage,mutants` on every level, the ECO revisions' patched sources and benches, the
 flow of the lane through placement with its constraint, supply and floorplan checks, and `signoff run
 --early` on every level. `.ci/run` installs what the machine image lacks and calls it. It passed on a clean
-clone of commit 6638c02 with an empty HOME ("ci: 4 passed, 0 failed", 5.3 minutes).
+clone of commit 5f05e47 with an empty HOME ("ci: 4 passed, 0 failed", 9.7 minutes beside a build); the
+commits after it change the tree stage's port buffer rule and records, none of which CI runs.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, then runs `signoff run` on each level of
 the base while the ECO revision is built on it, then on each level of the revision, with the checks of our
 own beside them. `SIGNOFF_RELEASE=1` applies the release bars (a configuration with no row in
-`runs/signoff.csv` is first run once with `--record`), and `SIGNOFF_RECORD=1` writes the figures. On 8
-threads a level it takes about three hours (run 025: 86 minutes for the base, then 102 for the ECO revision
-and every run). Other targets: `make synth`, `make place`, `make route` (partitions to GDS and views),
-`make final-vmac` (the top to GDS), `make eco` (both ECO revisions), `make check-top`, `make flat-timing`,
-`make ir-sum`, and `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of
-every level of both revisions, from their final databases, into `build/handoff`). Stages are redone when
-the content of their inputs changes, and runs are pinned at 8 threads (`THREADS`). Build results go to
-`build/`, which may be a link to a cache folder.
+`runs/signoff.csv` is first run once with `--record`), `SIGNOFF_RERECORD=1` records every configuration
+before its release run, for a build whose figures replace the record, and `SIGNOFF_RECORD=1` writes the
+figures without the release bars. `SIGNOFF_BASE_RUNS=0` leaves the base's runs out. On 8 threads a level
+it takes about @HOURS@ hours (run 035). Other targets: `make synth`, `make place`, `make route`
+(partitions to GDS and views), `make final-vmac` (the top to GDS), `make eco` (both ECO revisions), `make
+eco-frozen` (the ECO configurations' `[frozen]` except lists, from the ECO reports of a build), `make
+check-top`, `make flat-timing`, `make ir-sum`, and `make handoff` (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC by mode of every level of both revisions, from their final databases, into
+`build/handoff`). Stages are redone when the content of their inputs changes, and runs are pinned at 8
+threads (`THREADS`). Build results go to `build/`, which may be a link to a cache folder.
 
 ## Tools
 
