@@ -169,4 +169,35 @@ group; run 022 counted 116 hop cells in the readout and 249 in the top.
 ECO revision
 ------------
 
-@ECOCELLS@
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed cells, release 1.0 (run 025)
+     - placed cells, 1.1 (run 035)
+     - SLVT
+     - scan hops same leaf / same gate / other gate, cells on them
+   * - ``vmac`` after blanked samples
+     - 8,514
+     - 8,404
+     - 6.5%
+     - 1,036 / 485 / 0; 1 / 97 / 0
+   * - ``vmac_lane`` after guard overflow
+     - 28,310
+     - 25,927
+     - 6.3%
+     - 2,830 / 1,862 / 24; 0 / 115 / 16
+   * - ``vmac`` after guard overflow
+     - 8,582
+     - 8,476
+     - 6.4%
+     - 1,043 / 494 / 0; 3 / 103 / 0
+   * - strip of the ECO revision (readout of the base)
+     - 142,806
+     - 132,274
+     -
+     -
+
+No hop of the ECO revision crosses a clock gate that the base's did not; the top's same-leaf hops carry
+1 cell after blanked samples and 3 after guard overflow, against none in the base, and where those
+cells came from was not traced.

@@ -24,9 +24,99 @@ release note and ``runs/signoff.csv`` carry.
      - Second try. The final lane missed setup at SS by 4.6 ps at ``rd_data[193]``: global route's
        setup repair stopped at its 10 ps margin (+10.8 ps) and the path lost 15.4 ps to extraction.
        Fixed in a03ad41: the partitions' global route repairs setup to the tree stage's 20 ps.
-   * - @TIME3@
+   * - 09:06 to @END@
      - a03ad41
      - The closing run: every level of the base, the ECO revision on it, every sign-off run with
        ``--record`` and then ``--release``, and every check of the project's own.
 
-@BODY@
+Twice during the top's sign-off runs, after the partitions' runs, the checkout was moved on (``git
+pull --ff-only``), in the end to commit 2c13c02, before the ECO revision's sign-off runs began: its ECO configurations carry the ``[frozen]`` except lists that
+``flow/eco_frozen.py`` wrote from this base's ECO reports (the scan neighbours of the new flops differ
+from those of run 027's base, so the committed lists would have failed ``frozen``), and its
+``signoff/pending`` lists the base's misses (no row names the top, so its release run's verdict is the
+same either way). The commits between change nothing else that a stage or a run reads.
+
+Base: sign-off
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``--record``
+     - ``--release``
+     - setup SS / hold FF (ps)
+     - placed cells
+     - IR drop
+     - power TT (mW)
+   * - vmac_lane
+     - FAIL (27 passed; clocks)
+     - FAIL (28 passed; clocks)
+     - +9.6 / +6.0
+     - 25,900
+     - 0.32%
+     - 32.56
+   * - vmac_readout
+     - FAIL (27 passed; electrical)
+     - FAIL (28 passed; electrical)
+     - +44.6 / +4.9
+     - 20,090
+     - 0.28%
+     - 16.51
+   * - vmac
+     - FAIL (28 passed; levels)
+     - FAIL (29 passed; levels)
+     - +42.4 / +6.0
+     - 8,355
+     - 0.92%
+     - 150.84 (the strip)
+
+The tools' lines::
+
+    vmac_lane     fail slew/func/TT: 63.13 ps (at most 60), u_accum.context_value[445]/CLK; 4 of 4710 pins over
+    vmac_readout  fail slew/func/FF: 37 pins over; worst place447/A 0.3341 ns (at most 0.32), _26022_/A 0.334 ns (at most 0.32)
+    vmac          fail vmac_lane: build/signoff/vmac_lane/report.json says FAIL
+                  fail vmac_readout: build/signoff/vmac_readout/report.json says FAIL
+
+The lane's four pins hang on one leaf, ``clknet_4_0_0_u_accum.g_context[2].gated_clk``: 22 flops on
+96 um of wire from one BUFx12f, the same leaf in both tries before; run 027's lane, built with the same
+tree and without the port buffer change, passed ``clocks``. The readout's 37 pins are the loads of one
+net, ``net451``: a BUFx10 that placement's repair put in, driving 92 loads over 99 um. The readout built
+at 4 threads in run 031 passed ``electrical`` with the same scripts but for the 10 um rule, so the miss
+comes with the detailed route. The top's own checks all passed: its electrical worst is ``_12798_/B``
+at 0.3189 ns (the pin that failed run 027), its clock-pin slew 41.3 ps, port skew 25.9 ps, drc clean.
+``ir-sum``: 0.92% + 0.32% = 1.23% against 2.5%.
+
+Checks of the project's own, base
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, setup at SS (func / shift)
+     - +36.89 / +467.00 ps
+   * - flat timing, hold at FF (func / shift)
+     - +1.00 ps / **-2.47 ps, one endpoint fails**
+   * - scan shift simulation
+     - pass: lane 2 chains, readout 2, top 12
+   * - four-state reset simulation
+     - pass, 19 control outputs
+   * - floorplan checks of both partitions, checks of the top
+     - pass
+
+The flat miss::
+
+    smp_data[72] (in)                               331.44
+    input1833/Y (BUFx2_ASAP7_75t_L)                 341.43
+    u_lane2/hold3299/Y (HB4xp67_ASAP7_75t_L)        372.21
+    u_lane2/hold3300/Y (HB4xp67_ASAP7_75t_L)        405.11
+    u_lane2/smp_slice[8]/D                          405.28   required 407.74   slack -2.47
+
+The top's port reaches the lane's stream register through the top's port buffer and the lane's two
+delay cells; the lane's own port buffer is gone, and the lane's repair against its 0 ps budget left
+2.5 ps too little once the lane's clock is counted from the top's port. Run 027 had +0.36 ps on this
+kind of path, with the lane's port buffer.
+
+@ECO035@
