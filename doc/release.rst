@@ -76,10 +76,10 @@ Checks of the project's own, run by the same ``make signoff``:
      - ECO revision
    * - flat timing (setup SS; hold FF func / shift)
      - +36.89 ps; +1.00 / -2.47 ps (fail)
-     - @FLAT_ECO_REL@
+     - ECO 1: +36.89 ps; +0.83 / -2.53 ps (fail). ECO revision: +30.33 ps; +0.94 / -2.07 ps (fail)
    * - scan shift through every chain of the final netlists
      - pass: top 12 chains, partitions 2 each
-     - @SCAN_ECO_REL@
+     - pass: top 12 chains after each step, lane 2
    * - four-state reset simulation
      - pass, 19 control outputs
      - pass on the RTL of each step
@@ -109,7 +109,7 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make handoff`` in run 035's checkout wrote the views of both 1.1 revisions into ``build/handoff``
-(@HANDOFF@); they are built, not committed.
+(GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, for every level); they are built, not committed.
 
 Rebuilding
 ~~~~~~~~~~

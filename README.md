@@ -124,9 +124,9 @@ Each was seen to fail on a bad input. `make signoff` runs them on the final layo
 
 | target | checks | 1.0 (run 025) | 1.1 base (run 035) | 1.1 ECO revision (run 035) |
 |---|---|---|---|---|
-| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | @X_ECO@ |
-| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | @SCAN_ECO@ |
-| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +36.89 ps; hold +1.00 ps (func), **fail** -2.47 ps (shift) | @FLAT_ECO@ |
+| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
+| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
+| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +36.89 ps; hold +1.00 ps (func), **fail** -2.47 ps (shift) | blanked samples +36.89 ps, +0.83 / **fail** -2.53 ps; with guard overflow +30.33 ps, +0.94 / **fail** -2.07 ps (setup; hold func / shift) |
 | `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | @IRS_ECO@ |
 | `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
 | `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) |
@@ -142,8 +142,8 @@ It runs the reference model's own tests, the four-state reset check, `signoff ru
 lock,design,bench,coverage,mutants` on every level, the ECO revisions' patched sources and benches, the
 flow of the lane through placement with its constraint, supply and floorplan checks, and `signoff run
 --early` on every level. `.ci/run` installs what the machine image lacks and calls it. It passed on a clean
-clone of commit 5f05e47 with an empty HOME ("ci: 4 passed, 0 failed", 9.7 minutes beside a build); the
-commits after it change the tree stage's port buffer rule and records, none of which CI runs.
+clone of commit adab9ec with an empty HOME ("ci: 4 passed, 0 failed", 12.6 minutes beside run 035's
+sign-off runs); the commits after it change records and documents only.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, then runs `signoff run` on each level of
 the base while the ECO revision is built on it, then on each level of the revision, with the checks of our
