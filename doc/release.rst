@@ -33,7 +33,7 @@ Commit and run
 
 Release 1.1 is not signed off. Its closing run, run 035, was ``make signoff SIGNOFF_RELEASE=1
 SIGNOFF_RERECORD=1`` at commit a03ad41 in a clean clone with an empty ``build/``, on 8 threads a level
-(09:06 UTC on 2026-12-26 to @END@). Before the ECO revision's sign-off runs began, its checkout moved on
+(09:06 UTC on 2026-12-26 to 13:09). Before the ECO revision's sign-off runs began, its checkout moved on
 to commit 2c13c02 for the ECO configurations' ``[frozen]`` except lists from this base's ECO reports
 and for ``signoff/pending``. Two earlier tries of the run were stopped when a partition's final report
 showed a miss, and run 027 before them was cut off by a machine stop (Runs, runs 027 and 035).
@@ -64,7 +64,27 @@ with ``--release``.
      - vmac
      - SIGNOFF FAIL (29 passed; ``levels``: both partitions failed)
      - +42.4 / +6.0
-@ECO_REL@
+   * - ECO revision
+     - vmac_lane
+     - SIGNOFF FAIL (29 passed; ``clocks``: the base lane's leaf, 62.89 ps)
+     - +9.6 / +6.0
+   * - ECO revision
+     - vmac_readout
+     - the base's readout and its run
+     - +44.6 / +4.9
+   * - blanked samples (ECO 1)
+     - vmac
+     - SIGNOFF FAIL (30 passed; ``levels``)
+     - +37.8 / +6.0
+   * - ECO revision (ECO 1 and ECO 2)
+     - vmac
+     - SIGNOFF FAIL (30 passed; ``levels``)
+     - +37.1 / +7.8
+
+Each ECO kept its start's netlist, clock trees and placement with the added cells listed under
+``[frozen]``: blanked samples added 49 cells to the top, guard overflow 27 to the lane and 92 to the top,
+and none moved a start cell; ``frozen``, ``equiv``, ``rtl`` and the size goals passed in every ECO
+configuration.
 
 Checks of the project's own, run by the same ``make signoff``:
 
@@ -85,7 +105,7 @@ Checks of the project's own, run by the same ``make signoff``:
      - pass on the RTL of each step
    * - IR sum, top and worst partition against 2.5%
      - 1.23% (top 0.92%, lane 0.32%)
-     - @IR_ECO_REL@
+     - 1.23% after ECO 1, 1.24% after ECO 2
    * - floorplan checks of the partitions, checks of the top
      - pass
      - not run: the ECOs keep the floorplan
@@ -102,7 +122,7 @@ Pending rows
 ~~~~~~~~~~~~
 
 ``signoff/pending`` lists each miss of run 035 with its figure and cause: the lane's clock-pin slew, the
-readout's slew at FF, flat hold at FF in shift mode, and the strip's 45 cells over the target@PEND_ECO@.
+readout's slew at FF, flat hold at FF in shift mode, and the strip's 45 cells over the target, and in the ECO revision the lane's inherited clock leaf (62.89 ps).
 The top failed ``levels`` only because its partitions failed.
 
 Hand-off views

@@ -135,7 +135,41 @@ lay more than 10 um from the delay cell (the longest: lane 85 um, readout 31 um,
 10 um of the delay cell (``port_buffer_reach`` in ``flow/hold.tcl``); on the lane's tree-stage database
 93 of the 110 go. The try was stopped, and run 035 built every level again with the rule:
 
-@PORTBUF@
+.. list-table::
+   :header-rows: 1
+
+   * - level, run 035
+     - buffers taken out
+     - kept (loads beyond 10 um)
+     - delay cells back
+     - placed cells, run 027
+     - placed cells, run 035
+   * - ``vmac_lane``
+     - 92
+     - 18
+     - 27
+     - 25,966
+     - 25,900
+   * - ``vmac_readout``
+     - 416
+     - 1
+     - 13
+     - 20,494
+     - 20,090
+   * - ``vmac``
+     - 207
+     - 42
+     - 4
+     - not kept
+     - 8,355
+
+The lane's setup at sign-off fell from +22.7 ps (run 027) to +9.6 ps and the readout's from +57.8 to
++44.6 ps. In the flow's final reports the lane's worst path is the output ``rd_data[193]`` (an INVx2
+driving 27.5 fF to a placement buffer) and the readout's ``tag_valid_q/D``; neither was traced further. Power at TT: lane 32.58 to 32.56 mW, readout 16.52 to
+16.51 mW. Run 035's lane then failed ``clocks`` (63.13 ps of clock-pin slew on one leaf at TT against
+60 ps) and its readout ``electrical`` (0.334 ns at FF against 0.32 ns on one net), both marginal misses
+of the changed detailed routes, and flat timing lost hold in shift mode at a lane stream register
+(-2.47 ps, against +0.36 ps in run 027); ``signoff/pending`` lists each.
 
 Not checked
 -----------

@@ -46,7 +46,39 @@ Each ECO that reads a port its base left unread put a port buffer on it: ``smp_c
 Sign-off
 --------
 
-@ECO033TABLE@
+.. list-table::
+   :header-rows: 1
+
+   * - step, level
+     - ``--record``
+     - ``--release``
+     - setup SS / hold FF (ps)
+     - cells added, moved
+     - placed cells
+   * - blanked samples, vmac
+     - FAIL (29 passed; levels)
+     - FAIL (30 passed; levels)
+     - +37.8 / +6.0
+     - 49, 0
+     - 8,404
+   * - guard overflow, vmac_lane
+     - OPEN (28 passed; clocks, a pending row)
+     - FAIL (29 passed; clocks)
+     - +9.6 / +6.0
+     - 27, 0
+     - 25,927
+   * - guard overflow, vmac
+     - FAIL (29 passed; levels)
+     - FAIL (30 passed; levels)
+     - +37.1 / +7.8
+     - 92, 0
+     - 8,476
+
+Every ECO configuration passed ``frozen``, ``equiv``, ``rtl`` and its size goals (at most 300 cells
+added and 1,000 moved). The tops failed ``levels`` only, on the partitions' misses; the lane of the ECO
+revision failed ``clocks`` on the base's leaf (62.89 ps at TT against 60 ps, the same four pins).
+Release 1.0's ECOs added 47 cells to the top (ECO 1), 28 to the lane and 88 to the top (ECO 2), and
+moved none.
 
 Not checked
 -----------

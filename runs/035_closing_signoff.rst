@@ -24,7 +24,7 @@ release note and ``runs/signoff.csv`` carry.
      - Second try. The final lane missed setup at SS by 4.6 ps at ``rd_data[193]``: global route's
        setup repair stopped at its 10 ps margin (+10.8 ps) and the path lost 15.4 ps to extraction.
        Fixed in a03ad41: the partitions' global route repairs setup to the tree stage's 20 ps.
-   * - 09:06 to @END@
+   * - 09:06 to 13:09
      - a03ad41
      - The closing run: every level of the base, the ECO revision on it, every sign-off run with
        ``--record`` and then ``--release``, and every check of the project's own.
@@ -119,4 +119,42 @@ delay cells; the lane's own port buffer is gone, and the lane's repair against i
 2.5 ps too little once the lane's clock is counted from the top's port. Run 027 had +0.36 ps on this
 kind of path, with the lane's port buffer.
 
-@ECO035@
+ECO revision
+------------
+
+The ECO builds ran beside the base's sign-off runs; run 033 gives their reports and except lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``--record``
+     - ``--release``
+     - setup SS / hold FF (ps)
+     - cells added, moved
+     - power TT (mW)
+   * - blanked samples, vmac
+     - FAIL (29 passed; levels)
+     - FAIL (30 passed; levels)
+     - +37.8 / +6.0
+     - 49, 0
+     - 150.87 (the strip)
+   * - guard overflow, vmac_lane
+     - OPEN (28 passed; clocks, a pending row)
+     - FAIL (29 passed; clocks)
+     - +9.6 / +6.0
+     - 27, 0
+     - 32.58
+   * - guard overflow, vmac
+     - FAIL (29 passed; levels)
+     - FAIL (30 passed; levels)
+     - +37.1 / +7.8
+     - 92, 0
+     - 150.98 (the strip)
+
+``ir-sum``: 1.23% after blanked samples, 1.24% after guard overflow. Flat timing: blanked samples
++36.89 ps at SS, hold +0.83 ps (func) and -2.53 ps (shift) at FF; with guard overflow +30.33 ps,
++0.94 and -2.07 ps. Scan shift passed through every chain after each step, and the four-state reset
+simulation on the RTL of each step.
+
+``make handoff`` in this checkout then wrote the views of both revisions.

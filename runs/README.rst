@@ -382,7 +382,7 @@ estimates. Each run's record gives its commit, cause and fix.
    * - 033
      - vmac_lane, vmac (ECO revisions)
      - both ECOs on the 1.1 base, run 035
-     - @ECO033@
+     - ECO 1 top +37.8; ECO 2 lane +9.6, top +37.1
      - 
      - 
      - 

@@ -35,34 +35,35 @@ bars (`--release`), built the ECO revision on the new base and ran every check o
 ECO revision's sign-off runs began, the checkout was moved on to commit 2c13c02, whose ECO
 configurations carry the `[frozen]` except lists that `make eco-frozen` wrote from this base's ECO
 reports and whose `signoff/pending` lists the base's misses; the other changes between the two commits
-are records, which no stage or run reads. @RUN_RESULT@
+are records, which no stage or run reads. It ran from 09:06 to 13:09 UTC on 2026-12-26 and ended
+with SIGNOFF FAIL at every level of both revisions; every run's figures were recorded.
 
 | level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 035) | 1.1 ECO revision |
 |---|---|---|---|---|
-| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF FAIL, release (28 passed; `clocks`: clock-pin slew 63.13 ps at TT against 60 ps on 4 pins) | @V_ELANE@ |
+| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF FAIL, release (28 passed; `clocks`: clock-pin slew 63.13 ps at TT against 60 ps on 4 pins) | SIGNOFF FAIL, release (29 passed; `clocks`: the base lane's leaf, 62.89 ps) |
 | `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF FAIL, release (28 passed; `electrical`: slew 0.334 ns at FF against 0.32 ns on 37 pins of one net) | the base's readout |
-| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF FAIL, release (29 passed; `levels`: both partitions failed) | ECO 1: @V_E1@; ECO 2: @V_E2@ |
+| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF FAIL, release (29 passed; `levels`: both partitions failed) | ECO 1: SIGNOFF FAIL, release (30 passed; `levels`); ECO 2: SIGNOFF FAIL, release (30 passed; `levels`) |
 
 | target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base | 1.1 ECO revision |
 |---|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +9.6 ps, readout +44.6 ps, top +42.4 ps; flat +36.89 ps | @SETUP_ECO@ |
-| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +6.0 ps, readout +4.9 ps, top +6.0 ps; flat +1.00 / -2.47 ps (func / shift: a miss) | @HOLD_ECO@ |
+| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +9.6 ps, readout +44.6 ps, top +42.4 ps; flat +36.89 ps | lane +9.6 ps, top +37.8 / +37.1 ps; flat +36.89 / +30.33 ps |
+| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +6.0 ps, readout +4.9 ps, top +6.0 ps; flat +1.00 / -2.47 ps (func / shift: a miss) | lane +6.0 ps, top +6.0 / +7.8 ps; flat +0.83 / -2.53 and +0.94 / -2.07 ps (shift: misses) |
 | throughput | 4 complex MACs per cycle | 4.0 (bench run `workload`) | 4.0, and 4.0 with blanked beats | 4.0 | 4.0, and 4.0 with blanked beats |
 | readout rate / latency | 1 result per cycle / at most 20 cycles | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 |
-| logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,702 | 23,060 / 18,375 / 6,732 | @LOGIC_ECO@ |
-| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,900 / 20,090 / 8,355 | @PLACED_ECO@ |
-| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 132,045 (45 over the recovery target) | @STRIP_ECO@ |
-| SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.3% / 4.2% / 6.5% | @SLVT_ECO@ |
-| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | @IR_ECO@ |
-| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | @POWER_ECO@ |
+| logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,702 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) |
+| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,900 / 20,090 / 8,355 | 25,927 / 20,090 / 8,404 (ECO 1), 8,476 (ECO 2) |
+| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 132,045 (45 over the recovery target) | 132,274 |
+| SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.3% / 4.2% / 6.5% | 6.3% / 4.2% / 6.5% (ECO 1), 6.4% (ECO 2) |
+| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | lane 0.32%, top 0.92%; sum 1.23% (ECO 1), 1.24% (ECO 2) |
+| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | strip 150.9 mW (ECO 1), 151.0 mW (ECO 2); lane 32.6 mW |
 | SRAMs | 13 | 13 | 13 | 13 | 13 |
 | starting utilization, lane / readout | 45% / 48% | 45.0% / 48.0% | unchanged | 45.0% / 48.0% | unchanged |
 | outline | strip of about 6:1 | 648.864 x 108.976 um (5.95:1); lanes 130.464 x 92.88 um, readout 70.416 x 92.88 um | unchanged | unchanged | unchanged |
 | channels between partitions | at most 12 um | 10.032 to 10.056 um | unchanged | unchanged | unchanged |
 | routing layers | partitions M1 to M6, top M1 to M7 | partitions M2 to M6, supply pins on M6; top M2 to M7, supply pins on M9 | unchanged | unchanged | unchanged |
 | coverage | 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | @MUT_ECO@ |
-| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | @ECO_SIZE@ |
+| mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% after each step |
+| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO 1: top 49 added, 0 moved; ECO 2: lane 27 / 0, top 92 / 0 |
 
 The RTL is frozen at commit 179cdb1 (Clevedon-VMAC design plan, RTL freeze). The outlines come from the
 frozen RTL's netlist at the starting utilizations (run 015). Synthesis repeats exactly (run 014), and the
@@ -101,7 +102,10 @@ Open, in `signoff/pending` (run 035):
 - flat hold at FF in shift mode: -2.47 ps from the top's port `smp_data[72]` into a lane's stream
   register, once the lane's port buffer was gone (run 027: +0.36 ps).
 - the strip has 132,045 placed cells, 45 over the recovery target of 132,000.
-@OPEN_ECO@
+- the ECO revision: its lane keeps the base lane's clock leaf (62.89 ps at TT), and both ECO tops fail
+  `levels` on that lane and the base's readout; every other check of the ECO configurations passed,
+  `frozen`, `equiv`, `rtl` and the size goals included. Flat hold in shift mode: -2.53 ps after blanked
+  samples, -2.07 ps after guard overflow.
 
 Weaknesses that fail no check:
 
@@ -127,7 +131,7 @@ Each was seen to fail on a bad input. `make signoff` runs them on the final layo
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
 | `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
 | `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +36.89 ps; hold +1.00 ps (func), **fail** -2.47 ps (shift) | blanked samples +36.89 ps, +0.83 / **fail** -2.53 ps; with guard overflow +30.33 ps, +0.94 / **fail** -2.07 ps (setup; hold func / shift) |
-| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | @IRS_ECO@ |
+| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | pass: 1.23% after ECO 1, 1.24% after ECO 2 |
 | `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
 | `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) |
 | `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | run 034 | run 034 |
@@ -151,7 +155,7 @@ own beside them. `SIGNOFF_RELEASE=1` applies the release bars (a configuration w
 `runs/signoff.csv` is first run once with `--record`), `SIGNOFF_RERECORD=1` records every configuration
 before its release run, for a build whose figures replace the record, and `SIGNOFF_RECORD=1` writes the
 figures without the release bars. `SIGNOFF_BASE_RUNS=0` leaves the base's runs out. On 8 threads a level
-it takes about @HOURS@ hours (run 035). Other targets: `make synth`, `make place`, `make route`
+it takes about four hours (run 035). Other targets: `make synth`, `make place`, `make route`
 (partitions to GDS and views), `make final-vmac` (the top to GDS), `make eco` (both ECO revisions), `make
 eco-frozen` (the ECO configurations' `[frozen]` except lists, from the ECO reports of a build), `make
 check-top`, `make flat-timing`, `make ir-sum`, and `make handoff` (GDS, LEF, Liberty at SS, TT and FF,
