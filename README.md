@@ -19,8 +19,10 @@ floorplan, clocking; Clevedon-VMAC interface: ports, commands, registers, resets
 ## Status
 
 Release 1.0 (commit 6638c02) is the release that is signed off. Release 1.1 is not: its closing run
-(run 035) gave SIGNOFF FAIL at every level of the base, on two marginal electrical misses in the
-partitions, and the levels check failed the top on them. The misses stand in `signoff/pending`.
+(run 035) gave SIGNOFF FAIL at every level of both revisions, on two marginal slew misses in the
+partitions (one clock leaf in the lane, one net in the readout), on which the levels check failed the
+tops; flat timing misses hold by 2.47 ps in shift mode, and the strip is 45 cells over the recovery
+target. Each stands in `signoff/pending`.
 
 Release 1.1 recovers area and power of the release 1.0 strip at their causes: scan chains stitched by
 clock gate, a hold margin of their own for scan hops, minimum input budgets on the readout's lane buses,
@@ -35,7 +37,7 @@ bars (`--release`), built the ECO revision on the new base and ran every check o
 ECO revision's sign-off runs began, the checkout was moved on to commit 2c13c02, whose ECO
 configurations carry the `[frozen]` except lists that `make eco-frozen` wrote from this base's ECO
 reports and whose `signoff/pending` lists the base's misses; the other changes between the two commits
-are records, which no stage or run reads. It ran from 09:06 to 13:09 UTC on 2026-12-26 and ended
+are records and documents, which no stage or run reads. It ran from 09:06 to 13:09 UTC on 2026-12-26 and ended
 with SIGNOFF FAIL at every level of both revisions; every run's figures were recorded.
 
 | level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 035) | 1.1 ECO revision |
