@@ -27,6 +27,23 @@ while {[check_antennas -report_file $prefix.antenna.txt] && $antenna_rounds < 3}
     -verbose 1
 }
 
+# ELECTRICAL ROUNDS ON THE ROUTED WIRES
+# The global route's repair leaves a tenth of the limits on estimated wires, and two marginal nets still
+# failed sign-off on the extracted routes (run 035): a readout placement buffer (BUFx10, 92 loads on 99 um)
+# at 0.334 ns against 0.32 ns at FF, and a lane context gate's leaf (BUFx12f, 22 flops on 96 um) at
+# 63.1 ps of clock-pin slew at TT against 60 ps. The routes are extracted here, each clock leaf whose
+# flops see more than 56 ps at SS (about 51.5 ps at TT: the ratio was 1.09 on that leaf) is split in two
+# by a copy of its driver on the same parent net, so that its flops keep their depth in the tree, and
+# repair_design works on the extracted wires. Setup and hold are repaired in the same round to a 5 ps
+# margin, below both hold margins of the global route's repair, so that only what the round moved is mended.
+# Only the nets of new or resized cells are routed again. The rounds go on until one changes nothing, at
+# most four.
+source flow/electrical.tcl
+set block [ord::get_db_block]
+for {set round 1} {$round <= 4} {incr round} {
+  if {![electrical_round $round]} break
+}
+
 write_db $prefix.odb
 
 # The report is made before the fill, so that its areas count only the logic. Its timing still rests

@@ -63,6 +63,16 @@ proc port_budget {arrival delay patterns} {
 
 # SAMPLE, COEFFICIENT AND COMMAND STREAMS
 port_budget $clk_arrival 400 {smp_* cof_*}
+# The partitions' timing views leave out the derates above: write_timing_model times the lane's clock and
+# hold delay without them, so a stream pin's hold arc reads short by the derates' share, 10.3 ps at
+# smp_data[8] at FF (70.28 ps in the view against 80.63 ps with the lane's 148.1 ps clock at 1.05 and its
+# 62.7 ps of delay cells at 0.95), and flat timing failed hold there by 2.47 ps (run 035). The flow's top
+# stages set SDC_VIEW_HOLD_ALLOWANCE, in ps, and their hold repair then keeps that much more at the stream
+# pins. Sign-off and flat timing leave it unset and time the budget above.
+if {[info exists ::SDC_VIEW_HOLD_ALLOWANCE]} {
+  set_input_delay {*}$clk_arrival -min [expr {-$::SDC_VIEW_HOLD_ALLOWANCE}] \
+    [get_ports -filter {direction == input} {smp_* cof_*}]
+}
 port_budget $clk_arrival 530 {cmd_*}
 
 # RESULT STREAM
