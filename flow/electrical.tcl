@@ -1,5 +1,4 @@
 # Electrical rounds of a partition on its routed wires; sourced by flow/route.tcl, which says why.
-define_process_corner -ext_model_index 0 typical
 set clock_leaf_slew_limit 56.0
 set leaf_splits 0
 
@@ -74,9 +73,14 @@ proc split_clock_leaf {net} {
 }
 
 proc electrical_round {round} {
-  global block platform prefix
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $prefix.routed.spef
+  global block prefix
+  # Extracted from a copy in a session of its own (flow/extract.tcl): extraction in this session rewrites
+  # the routed wires, and the last round, which changes nothing, left them so in the database in run 037's
+  # first try (sign-off's routing and drc found thousands of shorts and spacing misses on the lane).
+  write_db $prefix.extract.odb
+  exec env IN_ODB=$prefix.extract.odb OUT_SPEF=$prefix.routed.spef THREADS=$::env(THREADS) \
+    FLOW_HOME=$::env(FLOW_HOME) openroad -no_init -exit flow/extract.tcl >& $prefix.extract_$round.log
+  file delete $prefix.extract.odb
   foreach scene {ss ff} {
     read_spef -corner $scene $prefix.routed.spef
   }

@@ -2,7 +2,7 @@
 # The stages below reuse the step and environment macros of flow/pnr.mk.
 ROUTE_LEVELS = vmac_lane vmac_readout
 KLAYOUT ?= klayout
-ROUTE_COMMON = flow/corners.tcl flow/route_report.tcl flow/hold.tcl flow/report.tcl flow/electrical.tcl
+ROUTE_COMMON = flow/corners.tcl flow/route_report.tcl flow/hold.tcl flow/report.tcl flow/electrical.tcl flow/extract.tcl
 
 # CLOCK TREE
 # Tree at SS to the partitions' insertion delay, SRAM clocks on the register tree, then setup and hold repair.

@@ -102,9 +102,14 @@ detailed_route \
 # rounds keep a fifth of the limits back. Setup and hold are repaired in each round as well, because
 # wires split by the repair cost a scan output 27 ps of setup (run 020).
 proc electrical_round {round} {
-  global block platform prefix report
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $prefix.routed.spef
+  global block prefix report
+  # Extracted from a copy in a session of its own (flow/extract.tcl): extraction in this session rewrites
+  # the routed wires, and a round that changes nothing would then leave them in the database (the
+  # partitions' first try of run 037 did, and sign-off's drc found thousands of misses).
+  write_db $prefix.extract.odb
+  exec env IN_ODB=$prefix.extract.odb OUT_SPEF=$prefix.routed.spef THREADS=$::env(THREADS) \
+    FLOW_HOME=$::env(FLOW_HOME) openroad -no_init -exit flow/extract.tcl >& $prefix.extract_$round.log
+  file delete $prefix.extract.odb
   foreach scene {ss ff} {
     read_spef -corner $scene $prefix.routed.spef
   }

@@ -1,7 +1,7 @@
 # SETTINGS
 # The top's stages reuse the step and environment macros of flow/pnr.mk. The partitions' clock tree
 # reports give the latency behind their clk pins.
-TOP_ROUTE_COMMON = flow/corners.tcl flow/route_report.tcl flow/report.tcl flow/top_clock.tcl flow/hold.tcl
+TOP_ROUTE_COMMON = flow/corners.tcl flow/route_report.tcl flow/report.tcl flow/top_clock.tcl flow/hold.tcl flow/extract.tcl
 TOP_CLOCK_REPORTS = $(foreach level,$(PNR_LEVELS),$(BUILD_DIR)/$(level)/6_final.clock.txt)
 
 # CLOCK TREE
