@@ -18,46 +18,46 @@ floorplan, clocking; Clevedon-VMAC interface: ports, commands, registers, resets
 
 ## Status
 
-Release 1.0 (commit 6638c02) is the release that is signed off. Release 1.1 is not: its closing run
-(run 035) gave SIGNOFF FAIL at every level of both revisions, on two marginal slew misses in the
-partitions (one clock leaf in the lane, one net in the readout), on which the levels check failed the
-tops; flat timing misses hold by 2.47 ps in shift mode, and the strip is 45 cells over the recovery
-target. Each stands in `signoff/pending`.
+Release 1.0 (commit 6638c02) is signed off. Release 1.1 is signed off at every level of the base by
+run 037: one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a clean clone of commit 14fda8a
+with `build/` a link to an empty folder, which gave SIGNOFF PASS with the release bars on `vmac_lane`,
+`vmac_readout` and `vmac`, after `--record` runs of the same build. The ECO revision's sign-off runs
+of that invocation were still running when this was written; their rows below say so.
 
 Release 1.1 recovers area and power of the release 1.0 strip at their causes: scan chains stitched by
 clock gate, a hold margin of their own for scan hops, minimum input budgets on the readout's lane buses,
-partition clock trees without dummy loads, and no port buffer behind a delay cell that can serve as one
-within 10 um. The top's M7 straps now stand on the M7 track grid. The RTL, the function, `CONTEXTS` and
-every sign-off bar are those of release 1.0.
+partition clock trees without dummy loads, no port buffer behind a delay cell that can serve as one
+within 10 um, and no synthesis buffer in front of the lane's feedthrough output buffers. The
+partitions close their electrical limits on extracted routes in rounds after detailed routing, and
+the top keeps 10 ps of hold at the stream pins beyond what the partitions' views show, since those
+views leave out the derates (run 036). The top's M7 straps stand on the M7 track grid. The RTL, the
+function, `CONTEXTS` and every sign-off bar are those of release 1.0.
 
-Every 1.1 figure comes from run 035: one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` at commit
-a03ad41 in a clean clone, with `build/` a link to an empty folder. It built the base, recorded every
-level of both revisions (`--record`, which rewrote `runs/signoff.csv`), ran each again with the release
-bars (`--release`), built the ECO revision on the new base and ran every check of our own. Before the
-ECO revision's sign-off runs began, the checkout was moved on to commit 2c13c02, whose ECO
-configurations carry the `[frozen]` except lists that `make eco-frozen` wrote from this base's ECO
-reports and whose `signoff/pending` lists the base's misses; the other changes between the two commits
-are records and documents, which no stage or run reads. It ran from 09:06 to 13:09 UTC on 2026-12-26 and ended
-with SIGNOFF FAIL at every level of both revisions; every run's figures were recorded.
+Every 1.1 figure comes from run 037. It built the base, recorded every level (`--record`, which
+rewrote `runs/signoff.csv`), ran each again with the release bars (`--release`), built the ECO
+revision on the new base and ran every check of our own. Before the ECO revision's sign-off runs
+began, the checkout was moved on to commit 7fa43cb, whose two top ECO configurations carry the
+`[frozen]` except lists that `make eco-frozen` wrote from this base's ECO reports; the other commits
+between are records, which no stage or run reads. It ran from 15:50 UTC on 2026-12-26.
 
-| level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 035) | 1.1 ECO revision |
+| level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
 |---|---|---|---|---|
-| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF FAIL, release (28 passed; `clocks`: clock-pin slew 63.13 ps at TT against 60 ps on 4 pins) | SIGNOFF FAIL, release (29 passed; `clocks`: the base lane's leaf, 62.89 ps) |
-| `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF FAIL, release (28 passed; `electrical`: slew 0.334 ns at FF against 0.32 ns on 37 pins of one net) | the base's readout |
-| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF FAIL, release (29 passed; `levels`: both partitions failed) | ECO 1: SIGNOFF FAIL, release (30 passed; `levels`); ECO 2: SIGNOFF FAIL, release (30 passed; `levels`) |
+| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF PASS, release (29 passed) | ECO_LANE |
+| `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF PASS, release (29 passed) | the base's readout |
+| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO_TOP |
 
-| target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base | 1.1 ECO revision |
+| target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
 |---|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +9.6 ps, readout +44.6 ps, top +42.4 ps; flat +36.89 ps | lane +9.6 ps, top +37.8 / +37.1 ps; flat +36.89 / +30.33 ps |
-| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +6.0 ps, readout +4.9 ps, top +6.0 ps; flat +1.00 / -2.47 ps (func / shift: a miss) | lane +6.0 ps, top +6.0 / +7.8 ps; flat +0.83 / -2.53 and +0.94 / -2.07 ps (shift: misses) |
+| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +24.8 ps, readout +44.5 ps, top +55.7 ps; flat +25.14 ps | ECO_SETUP |
+| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +5.9 ps, readout +5.6 ps, top +9.9 ps; flat +5.58 / +5.58 ps (func / shift) | ECO_HOLD |
 | throughput | 4 complex MACs per cycle | 4.0 (bench run `workload`) | 4.0, and 4.0 with blanked beats | 4.0 | 4.0, and 4.0 with blanked beats |
 | readout rate / latency | 1 result per cycle / at most 20 cycles | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 |
 | logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,702 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) |
-| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,900 / 20,090 / 8,355 | 25,927 / 20,090 / 8,404 (ECO 1), 8,476 (ECO 2) |
-| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 132,045 (45 over the recovery target) | 132,274 |
-| SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.3% / 4.2% / 6.5% | 6.3% / 4.2% / 6.5% (ECO 1), 6.4% (ECO 2) |
-| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | lane 0.32%, top 0.92%; sum 1.23% (ECO 1), 1.24% (ECO 2) |
-| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | strip 150.9 mW (ECO 1), 151.0 mW (ECO 2); lane 32.6 mW |
+| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,704 / 20,092 / 8,371 | ECO_PLACED |
+| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 131,279 (721 under the recovery target) | ECO_STRIP |
+| SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.4% / 4.2% / 6.3% | ECO_SLVT |
+| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | ECO_IR |
+| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | ECO_POWER |
 | SRAMs | 13 | 13 | 13 | 13 | 13 |
 | starting utilization, lane / readout | 45% / 48% | 45.0% / 48.0% | unchanged | 45.0% / 48.0% | unchanged |
 | outline | strip of about 6:1 | 648.864 x 108.976 um (5.95:1); lanes 130.464 x 92.88 um, readout 70.416 x 92.88 um | unchanged | unchanged | unchanged |
@@ -65,26 +65,28 @@ with SIGNOFF FAIL at every level of both revisions; every run's figures were rec
 | routing layers | partitions M1 to M6, top M1 to M7 | partitions M2 to M6, supply pins on M6; top M2 to M7, supply pins on M9 | unchanged | unchanged | unchanged |
 | coverage | 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
 | mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% after each step |
-| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO 1: top 49 added, 0 moved; ECO 2: lane 27 / 0, top 92 / 0 |
+| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO_SIZE |
 
 The RTL is frozen at commit 179cdb1 (Clevedon-VMAC design plan, RTL freeze). The outlines come from the
 frozen RTL's netlist at the starting utilizations (run 015). Synthesis repeats exactly (run 014), and the
 1.1 netlists equal those of 1.0.
 
-Where the cells went, by level and kind, is in runs 022 (1.0) and 034 (1.1, `make cell-breakdown`). The
-gain by cause, on the strip of the base (1.0 from runs 025 and 028, 1.1 from run 035; power at TT on the
-`workload` bench from the sign-off runs, which give no figure by cause):
+Where the cells went, by level and kind, is in runs 022 (1.0), 034 (run 035's layouts) and 037
+(`make cell-breakdown` on the 1.1 layouts). The gain by cause, on the strip of the base (1.0 from runs
+025 and 028, 1.1 from runs 035 and 037; power at TT on the `workload` bench from the sign-off runs,
+which give no figure by cause):
 
 | cause | record | placed cells | power at TT |
 |---|---|---|---|
 | scan chains by clock gate, scan hops repaired to 8 ps | runs 028, 030 | lane: cells on scan hops 2,278 to 131 each (-8,588 on the strip); readout 154 to 78 (-76) | not measured apart: run 027 with the next two rows gave lane 32.72 to 32.58 mW, readout 16.58 to 16.52 mW |
 | minimum input budgets of the readout's lane buses | run 029 | far-bus hold cells 402 to 3 (-399) | in run 027's figures |
 | partition trees without dummy loads | run 031 | clock tree cells 591 to 420 a lane, 226 to 212 in the readout (-698) | in run 027's figures |
-| port buffers behind delay cells within 10 um | runs 031, 035 | taken out, delay cells back: lane 92 and 27 (-260 for four), readout 416 and 13 (-403), top 207 and 4 (-203) | lane 32.58 to 32.56 mW, readout 16.52 to 16.51 mW (run 027 against run 035) |
+| port buffers behind delay cells within 10 um | runs 031, 035, 037 | taken out, delay cells back: lane 92 and 27 (-260 for four), readout 416 and 13 (-403), top 286 and 44 kept in run 037 | lane 32.58 to 32.56 mW, readout 16.52 to 16.51 mW (run 027 against run 035) |
+| synthesis buffers on the lane's feedthrough | runs 036, 037 | 201 a lane (-804) | lane 32.56 to 32.56 mW (runs 035, 037: under 0.01 mW) |
+| electrical rounds after detailed routing | runs 036, 037 | lane +5 (three leaf splits, one slew buffer, one net), readout +2 | within 0.01 mW |
+| top's 10 ps hold allowance at the stream pins | runs 036, 037 | top hold cells 409 to 533 (+124) | in the strip's figure |
 | top M7 straps on the track grid | run 032 | none | none; the top's static drop 0.83% to 0.92% |
-| all, strip | runs 034, 035 | 142,579 to 132,045 (-10,534) | 151.6 to 150.8 mW |
-
-The rows add to 10,627 cells; the other kinds of cells rose by 93 in all.
+| all, strip | runs 034, 037 | 142,579 to 131,279 (-11,300) | 151.6 to 150.8 mW |
 
 Closed: the specification and its reviews (rows R1 to R38), the reference model and test cases, the RTL
 of every unit, the testbench with coverage and mutants, repeatable synthesis, the 6:1 outline, the top's
