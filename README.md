@@ -83,7 +83,7 @@ which give no figure by cause):
 | partition trees without dummy loads | run 031 | clock tree cells 591 to 420 a lane, 226 to 212 in the readout (-698) | in run 027's figures |
 | port buffers behind delay cells within 10 um | runs 031, 035, 037 | taken out, delay cells back: lane 92 and 27 (-260 for four), readout 416 and 13 (-403), top 286 and 44 kept in run 037 | lane 32.58 to 32.56 mW, readout 16.52 to 16.51 mW (run 027 against run 035) |
 | synthesis buffers on the lane's feedthrough | runs 036, 037 | 201 a lane (-804) | lane 32.56 to 32.56 mW (runs 035, 037: under 0.01 mW) |
-| electrical rounds after detailed routing | runs 036, 037 | lane +5 (three leaf splits, one slew buffer, one net), readout +2 | within 0.01 mW |
+| electrical rounds after detailed routing | runs 036, 037 | lane +8 (three leaf splits, one slew buffer, four hold buffers), readout +2 (one slew buffer, one hold buffer) | within 0.01 mW |
 | top's 10 ps hold allowance at the stream pins | runs 036, 037 | top hold cells 409 to 533 (+124) | in the strip's figure |
 | top M7 straps on the track grid | run 032 | none | none; the top's static drop 0.83% to 0.92% |
 | all, strip | runs 034, 037 | 142,579 to 131,279 (-11,300) | 151.6 to 150.8 mW |
