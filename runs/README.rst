@@ -407,3 +407,23 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - 0
      - 70,711 die (strip)
+   * - 036
+     - vmac_lane, vmac_readout, vmac
+     - causes of run 035's misses, traced on its databases (view hold arcs without derates, context-gate
+       leaves, a readout net at FF, feedthrough buffers, extraction in the routing session)
+     - 
+     - 
+     - stream pin hold arc 10.3 ps short in the lane's view
+     - 
+     - 
+     - 
+   * - 037
+     - all levels, base and ECO revision
+     - ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout; SIGNOFF PASS at every
+       base level with the release bars
+     - lane +24.8, readout +44.5, top +55.7; flat +25.14
+     - 0
+     - lane +5.9, readout +5.6, top +9.9; flat +5.58 / +5.58
+     - 0
+     - 0
+     - 70,711 die (strip)

@@ -91,25 +91,10 @@ which give no figure by cause):
 Closed: the specification and its reviews (rows R1 to R38), the reference model and test cases, the RTL
 of every unit, the testbench with coverage and mutants, repeatable synthesis, the 6:1 outline, the top's
 clock by register groups and its power grid on the M7 track grid, sign-off of every level of both
-revisions of release 1.0 with the release bars, and the integration note. The hand-off views of both 1.1
-revisions were written by `make handoff` in run 035's checkout.
+revisions of release 1.0 with the release bars, sign-off of every level of the 1.1 base with the
+release bars (run 037), and the integration note.
 
-Open, in `signoff/pending` (run 035):
-
-- `vmac_lane` clocks: one leaf of 22 flops on 96 um of wire gives 63.13 ps of clock-pin slew at TT
-  against 60 ps (4 pins); the same tree passed in run 027, before the port buffer change moved the
-  detailed route.
-- `vmac_readout` electrical: one BUFx10 from the placement repair drives 92 loads over 99 um, 0.334 ns
-  at FF against 0.32 ns (37 pins); the partitions' repair keeps only a tenth of the limit back on
-  estimated wires.
-- `vmac` levels, on the two misses above; every other check of the top passed.
-- flat hold at FF in shift mode: -2.47 ps from the top's port `smp_data[72]` into a lane's stream
-  register, once the lane's port buffer was gone (run 027: +0.36 ps).
-- the strip has 132,045 placed cells, 45 over the recovery target of 132,000.
-- the ECO revision: its lane keeps the base lane's clock leaf (62.89 ps at TT), and both ECO tops fail
-  `levels` on that lane and the base's readout; every other check of the ECO configurations passed,
-  `frozen`, `equiv`, `rtl` and the size goals included. Flat hold in shift mode: -2.53 ps after blanked
-  samples, -2.07 ps after guard overflow.
+Open, in `signoff/pending` (run 037): OPEN_LIST
 
 Weaknesses that fail no check:
 
@@ -121,7 +106,12 @@ Weaknesses that fail no check:
   only (Clevedon-VMAC integration, What the views rest on);
 - the partitions' timing views carry one clock-to-output for both analyses, a few picoseconds late for
   hold, so the top's own hold at partition outputs is optimistic by that much; flat timing is the check
-  (review row R32).
+  (review row R32);
+- the partitions' timing views leave out the SDC's derates (`write_timing_model`), so the hold arc of
+  a partition input reads short by the derates' share of its clock and delay, 10.3 ps at a lane's
+  stream pin (run 036). The top's own timing, and sign-off's `timing` and `levels` at the top, read
+  these views; the flow keeps a 10 ps allowance at the stream pins only, where flat timing had found
+  the miss, and flat timing is the check for every crossing (+5.58 ps worst in run 037).
 
 Release 1.0 is commit 6638c02. It rebuilds with `git checkout 6638c02` and `make signoff
 SIGNOFF_RELEASE=1` from an empty `build/`, against the record in that commit's `runs/signoff.csv`.
@@ -130,15 +120,15 @@ SIGNOFF_RELEASE=1` from an empty `build/`, against the record in that commit's `
 
 Each was seen to fail on a bad input. `make signoff` runs them on the final layouts of both revisions.
 
-| target | checks | 1.0 (run 025) | 1.1 base (run 035) | 1.1 ECO revision (run 035) |
+| target | checks | 1.0 (run 025) | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
 |---|---|---|---|---|
-| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
-| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
-| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +36.89 ps; hold +1.00 ps (func), **fail** -2.47 ps (shift) | blanked samples +36.89 ps, +0.83 / **fail** -2.53 ps; with guard overflow +30.33 ps, +0.94 / **fail** -2.07 ps (setup; hold func / shift) |
-| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | pass: 1.23% after ECO 1, 1.24% after ECO 2 |
+| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | ECO_XCHECK |
+| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | ECO_SCAN |
+| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | ECO_FLAT |
+| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | ECO_IRSUM |
 | `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
 | `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) |
-| `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | run 034 | run 034 |
+| `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | runs 034, 037 | run 037 |
 | `make hop-loss-<level>` | hold slack of every SI pin at global route and after extraction, and the loss | run 026 | runs 028, 030 | - |
 | `make congestion-picture-<level>` | the congestion map of a partition's global route | - | run 028 | - |
 
