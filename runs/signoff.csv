@@ -3,98 +3,98 @@ vmac,aspect_ratio,5.95419
 vmac,bench_macs_per_cycle,4
 vmac,bench_readout_latency_cycles,18
 vmac,bench_results_per_cycle,1
-vmac,cell_area_um2,1224.57
+vmac,cell_area_um2,1229.41
 vmac,core_area_um2,70205.7
 vmac,die_area_um2,70710.6
 vmac,excepted_endpoints,456
 vmac,exceptions,11
-vmac,hold_slack_ns,0.006008
+vmac,hold_slack_ns,0.00985
 vmac,max_delays_ns,3
 vmac,period_ns,1.01725
-vmac,power_mw,150.843
-vmac,setup_slack_ns,0.042435
+vmac,power_mw,150.824
+vmac,setup_slack_ns,0.055744
 vmac,synth_cells,7233
 vmac,timed_endpoints,8844
-vmac,wire_length_um,112426
+vmac,wire_length_um,112262
 vmac-blank_samples,aspect_ratio,5.95419
 vmac-blank_samples,bench_blanked_macs_per_cycle,4
 vmac-blank_samples,bench_macs_per_cycle,4
 vmac-blank_samples,bench_readout_latency_cycles,18
 vmac-blank_samples,bench_results_per_cycle,1
-vmac-blank_samples,cell_area_um2,1231.44
+vmac-blank_samples,cell_area_um2,1236.24
 vmac-blank_samples,core_area_um2,70205.7
 vmac-blank_samples,die_area_um2,70710.6
 vmac-blank_samples,excepted_endpoints,456
 vmac-blank_samples,exceptions,11
-vmac-blank_samples,hold_slack_ns,0.006008
+vmac-blank_samples,hold_slack_ns,0.00985
 vmac-blank_samples,max_delays_ns,3
 vmac-blank_samples,period_ns,1.01725
-vmac-blank_samples,power_mw,150.867
-vmac-blank_samples,setup_slack_ns,0.03778
+vmac-blank_samples,power_mw,150.846
+vmac-blank_samples,setup_slack_ns,0.043569
 vmac-blank_samples,synth_cells,7212
 vmac-blank_samples,timed_endpoints,8880
-vmac-blank_samples,wire_length_um,113193
+vmac-blank_samples,wire_length_um,113027
 vmac-guard_overflow,aspect_ratio,5.95419
 vmac-guard_overflow,bench_blanked_macs_per_cycle,4
 vmac-guard_overflow,bench_macs_per_cycle,4
 vmac-guard_overflow,bench_readout_latency_cycles,18
 vmac-guard_overflow,bench_results_per_cycle,1
-vmac-guard_overflow,cell_area_um2,1242.61
+vmac-guard_overflow,cell_area_um2,1247.16
 vmac-guard_overflow,core_area_um2,70205.7
 vmac-guard_overflow,die_area_um2,70710.6
 vmac-guard_overflow,excepted_endpoints,472
 vmac-guard_overflow,exceptions,11
-vmac-guard_overflow,hold_slack_ns,0.007834
+vmac-guard_overflow,hold_slack_ns,0.009492
 vmac-guard_overflow,max_delays_ns,3
 vmac-guard_overflow,period_ns,1.01725
-vmac-guard_overflow,power_mw,150.982
-vmac-guard_overflow,setup_slack_ns,0.037078
+vmac-guard_overflow,power_mw,150.964
+vmac-guard_overflow,setup_slack_ns,0.042861
 vmac-guard_overflow,synth_cells,7207
 vmac-guard_overflow,timed_endpoints,8952
-vmac-guard_overflow,wire_length_um,117314
+vmac-guard_overflow,wire_length_um,116995
 vmac_lane,bench_macs_per_cycle,4
 vmac_lane,bench_readout_latency_cycles,18
 vmac_lane,bench_results_per_cycle,1
-vmac_lane,cell_area_um2,4054.73
+vmac_lane,cell_area_um2,4041.04
 vmac_lane,core_area_um2,12007.2
 vmac_lane,die_area_um2,12117.5
 vmac_lane,excepted_endpoints,0
 vmac_lane,exceptions,1
-vmac_lane,hold_slack_ns,0.005997
+vmac_lane,hold_slack_ns,0.005901
 vmac_lane,period_ns,1.01725
-vmac_lane,power_mw,32.5589
-vmac_lane,setup_slack_ns,0.009562
+vmac_lane,power_mw,32.5566
+vmac_lane,setup_slack_ns,0.024847
 vmac_lane,synth_cells,25539
 vmac_lane,timed_endpoints,20388
-vmac_lane,wire_length_um,217847
+vmac_lane,wire_length_um,217596
 vmac_lane-guard_overflow,bench_blanked_macs_per_cycle,4
 vmac_lane-guard_overflow,bench_macs_per_cycle,4
 vmac_lane-guard_overflow,bench_readout_latency_cycles,18
 vmac_lane-guard_overflow,bench_results_per_cycle,1
-vmac_lane-guard_overflow,cell_area_um2,4059.54
+vmac_lane-guard_overflow,cell_area_um2,4045.85
 vmac_lane-guard_overflow,core_area_um2,12007.2
 vmac_lane-guard_overflow,die_area_um2,12117.5
 vmac_lane-guard_overflow,excepted_endpoints,0
 vmac_lane-guard_overflow,exceptions,1
-vmac_lane-guard_overflow,hold_slack_ns,0.006
+vmac_lane-guard_overflow,hold_slack_ns,0.0059
 vmac_lane-guard_overflow,period_ns,1.01725
-vmac_lane-guard_overflow,power_mw,32.5778
-vmac_lane-guard_overflow,setup_slack_ns,0.009561
+vmac_lane-guard_overflow,power_mw,32.5763
+vmac_lane-guard_overflow,setup_slack_ns,0.019475
 vmac_lane-guard_overflow,synth_cells,25577
 vmac_lane-guard_overflow,timed_endpoints,20422
-vmac_lane-guard_overflow,wire_length_um,218285
+vmac_lane-guard_overflow,wire_length_um,218050
 vmac_readout,bench_macs_per_cycle,4
 vmac_readout,bench_readout_latency_cycles,18
 vmac_readout,bench_results_per_cycle,1
-vmac_readout,cell_area_um2,3029.69
+vmac_readout,cell_area_um2,3030.23
 vmac_readout,core_area_um2,6462.32
 vmac_readout,die_area_um2,6540.24
 vmac_readout,excepted_endpoints,0
 vmac_readout,exceptions,1
-vmac_readout,hold_slack_ns,0.00494
+vmac_readout,hold_slack_ns,0.005576
 vmac_readout,period_ns,1.01725
 vmac_readout,power_mw,16.5051
-vmac_readout,setup_slack_ns,0.044557
+vmac_readout,setup_slack_ns,0.044509
 vmac_readout,synth_cells,19646
 vmac_readout,timed_endpoints,15140
-vmac_readout,wire_length_um,91652.8
+vmac_readout,wire_length_um,91650.7

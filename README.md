@@ -42,22 +42,22 @@ between are records, which no stage or run reads. It ran from 15:50 UTC on 2026-
 
 | level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
 |---|---|---|---|---|
-| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF PASS, release (29 passed) | ECO_LANE |
+| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) |
 | `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF PASS, release (29 passed) | the base's readout |
-| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO_TOP |
+| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: GO_TOP_VERDICT |
 
 | target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
 |---|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +24.8 ps, readout +44.5 ps, top +55.7 ps; flat +25.14 ps | ECO_SETUP |
-| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +5.9 ps, readout +5.6 ps, top +9.9 ps; flat +5.58 / +5.58 ps (func / shift) | ECO_HOLD |
+| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +24.8 ps, readout +44.5 ps, top +55.7 ps; flat +25.14 ps | lane +19.5 ps, top +43.6 / GO_TOP_SETUP ps; flat +25.14 / +19.47 ps |
+| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +5.9 ps, readout +5.6 ps, top +9.9 ps; flat +5.58 / +5.58 ps (func / shift) | lane +5.9 ps, top +9.9 / GO_TOP_HOLD ps; flat +5.58 / +5.58 and +5.58 / +5.58 ps |
 | throughput | 4 complex MACs per cycle | 4.0 (bench run `workload`) | 4.0, and 4.0 with blanked beats | 4.0 | 4.0, and 4.0 with blanked beats |
 | readout rate / latency | 1 result per cycle / at most 20 cycles | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 |
 | logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,702 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) |
-| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,704 / 20,092 / 8,371 | ECO_PLACED |
-| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 131,279 (721 under the recovery target) | ECO_STRIP |
-| SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.4% / 4.2% / 6.3% | ECO_SLVT |
-| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | ECO_IR |
-| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | ECO_POWER |
+| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,704 / 20,092 / 8,371 | 25,731 / 20,092 / 8,419 (ECO 1), 8,487 (ECO 2) |
+| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 131,279 (721 under the recovery target) | 131,327 after ECO 1, 131,503 after ECO 2 |
+| SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.4% / 4.2% / 6.3% | 6.4% / 4.2% / 6.3% (ECO 1), 6.2% (ECO 2) |
+| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | lane 0.32%, top GO_TOP_IR; sum GO_IRSUM |
+| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | strip 150.8 mW (ECO 1), GO_TOP_POWER mW (ECO 2); lane 32.6 mW |
 | SRAMs | 13 | 13 | 13 | 13 | 13 |
 | starting utilization, lane / readout | 45% / 48% | 45.0% / 48.0% | unchanged | 45.0% / 48.0% | unchanged |
 | outline | strip of about 6:1 | 648.864 x 108.976 um (5.95:1); lanes 130.464 x 92.88 um, readout 70.416 x 92.88 um | unchanged | unchanged | unchanged |
@@ -65,7 +65,7 @@ between are records, which no stage or run reads. It ran from 15:50 UTC on 2026-
 | routing layers | partitions M1 to M6, top M1 to M7 | partitions M2 to M6, supply pins on M6; top M2 to M7, supply pins on M9 | unchanged | unchanged | unchanged |
 | coverage | 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
 | mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% after each step |
-| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO_SIZE |
+| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO 1: top 48 added, 0 moved; ECO 2: lane 27 / 0, top GO_TOP_SIZE |
 
 The RTL is frozen at commit 179cdb1 (Clevedon-VMAC design plan, RTL freeze). The outlines come from the
 frozen RTL's netlist at the starting utilizations (run 015). Synthesis repeats exactly (run 014), and the
@@ -122,10 +122,10 @@ Each was seen to fail on a bad input. `make signoff` runs them on the final layo
 
 | target | checks | 1.0 (run 025) | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
 |---|---|---|---|---|
-| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | ECO_XCHECK |
-| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | ECO_SCAN |
-| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | ECO_FLAT |
-| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | ECO_IRSUM |
+| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
+| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
+| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | blanked samples +25.14 ps, +5.58 / +5.58 ps; with guard overflow +19.47 ps, +5.58 / +5.58 ps (setup; hold func / shift) |
+| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | GO_IRSUM_BOTH |
 | `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
 | `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) |
 | `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | runs 034, 037 | run 037 |
@@ -140,7 +140,7 @@ It runs the reference model's own tests, the four-state reset check, `signoff ru
 lock,design,bench,coverage,mutants` on every level, the ECO revisions' patched sources and benches, the
 flow of the lane through placement with its constraint, supply and floorplan checks, and `signoff run
 --early` on every level. `.ci/run` installs what the machine image lacks and calls it. It passed on a clean
-clone of commit adab9ec with an empty HOME ("ci: 4 passed, 0 failed", 12.6 minutes beside run 035's
+clone of commit da944ce with an empty HOME ("ci: 4 passed, 0 failed", 10.8 minutes beside run 037's
 sign-off runs); the commits after it change records and documents only.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, then runs `signoff run` on each level of
@@ -149,7 +149,7 @@ own beside them. `SIGNOFF_RELEASE=1` applies the release bars (a configuration w
 `runs/signoff.csv` is first run once with `--record`), `SIGNOFF_RERECORD=1` records every configuration
 before its release run, for a build whose figures replace the record, and `SIGNOFF_RECORD=1` writes the
 figures without the release bars. `SIGNOFF_BASE_RUNS=0` leaves the base's runs out. On 8 threads a level
-it takes about four hours (run 035). Other targets: `make synth`, `make place`, `make route`
+it takes about four hours (run 037). Other targets: `make synth`, `make place`, `make route`
 (partitions to GDS and views), `make final-vmac` (the top to GDS), `make eco` (both ECO revisions), `make
 eco-frozen` (the ECO configurations' `[frozen]` except lists, from the ECO reports of a build), `make
 check-top`, `make flat-timing`, `make ir-sum`, and `make handoff` (GDS, LEF, Liberty at SS, TT and FF,
