@@ -20,23 +20,32 @@ What changed
   the strip: 14 ps from the near lanes, 40 ps from the far lanes (Clevedon-VMAC design plan, Timing
   budgets; run 029). Every other partition input keeps 0 ps.
 - The partitions' clock trees have no dummy loads (run 031).
-- The top's M7 straps stand on the M7 track grid (Design review, R28; run 032).
-- The ECO scripts ran unchanged in method on the new base, with their ``[frozen]`` lists taken again
-  from their reports (``make eco-frozen``; run 033).
-
 - Port buffers behind delay cells: where hold repair put a delay cell between an input port and its
   buffer, and the buffer's loads lie within 10 um of the delay cell, the buffer is taken out and the
   delay cell serves as the port's buffer (run 031).
+- The lane's feedthrough bits lose the buffer that synthesis put in front of their output buffers (201
+  cells a lane; runs 036, 037).
+- The partitions run electrical rounds on their extracted routes after detailed routing: a clock leaf
+  whose flops see more than 56 ps at SS is split by a copy of its driver, and repair_design, setup and
+  hold repair work on the extracted wires; the rounds, and the top's, extract a copy of the database
+  in a session of their own (runs 036, 037).
+- The top's stages keep 10 ps more hold at the stream pins than the partitions' views show, since
+  those views leave out the derates (run 036). Sign-off and flat timing read the SDC without it.
+- The top's M7 straps stand on the M7 track grid (Design review, R28; run 032).
+- The ECO scripts ran unchanged in method on the new base, with their ``[frozen]`` lists taken again
+  from their reports (``make eco-frozen``; runs 033, 037).
 
 Commit and run
 ~~~~~~~~~~~~~~
 
-Release 1.1 is not signed off. Its closing run, run 035, was ``make signoff SIGNOFF_RELEASE=1
-SIGNOFF_RERECORD=1`` at commit a03ad41 in a clean clone with an empty ``build/``, on 8 threads a level
-(09:06 UTC on 2026-12-26 to 13:09). Before the ECO revision's sign-off runs began, its checkout moved on
-to commit 2c13c02 for the ECO configurations' ``[frozen]`` except lists from this base's ECO reports
-and for ``signoff/pending``. Two earlier tries of the run were stopped when a partition's final report
-showed a miss, and run 027 before them was cut off by a machine stop (Runs, runs 027 and 035).
+The closing run, run 037, was ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean clone
+of commit 14fda8a with an empty ``build/``, on 8 threads a level, from 15:50 to 20:33 UTC on
+2026-12-26, and gave SIGNOFF PASS with the release bars on every level of both revisions. Before
+the ECO revision's sign-off runs began, its checkout moved on to commit 7fa43cb for the two top ECO
+configurations' ``[frozen]`` except lists from this base's ECO reports; the commits between change
+only records. A first try at 19afdf6 was stopped when the lane failed sign-off's ``routing`` and
+``drc`` (run 036, last section). Run 035 before it gave SIGNOFF FAIL at every level (Runs, runs 035
+to 037).
 
 Sign-off with the release bars
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -53,36 +62,35 @@ with ``--release``.
      - setup SS / hold FF (ps)
    * - base
      - vmac_lane
-     - SIGNOFF FAIL (28 passed; ``clocks``: clock-pin slew 63.13 ps at TT against 60 ps on 4 pins)
-     - +9.6 / +6.0
+     - SIGNOFF PASS (29 passed)
+     - +24.8 / +5.9
    * - base
      - vmac_readout
-     - SIGNOFF FAIL (28 passed; ``electrical``: slew 0.334 ns at FF against 0.32 ns on 37 pins of one
-       net)
-     - +44.6 / +4.9
+     - SIGNOFF PASS (29 passed)
+     - +44.5 / +5.6
    * - base
      - vmac
-     - SIGNOFF FAIL (29 passed; ``levels``: both partitions failed)
-     - +42.4 / +6.0
+     - SIGNOFF PASS (30 passed)
+     - +55.7 / +9.9
    * - ECO revision
      - vmac_lane
-     - SIGNOFF FAIL (29 passed; ``clocks``: the base lane's leaf, 62.89 ps)
-     - +9.6 / +6.0
+     - SIGNOFF PASS (30 passed)
+     - +19.5 / +5.9
    * - ECO revision
      - vmac_readout
      - the base's readout and its run
-     - +44.6 / +4.9
+     - +44.5 / +5.6
    * - blanked samples (ECO 1)
      - vmac
-     - SIGNOFF FAIL (30 passed; ``levels``)
-     - +37.8 / +6.0
+     - SIGNOFF PASS (31 passed)
+     - +43.6 / +9.9
    * - ECO revision (ECO 1 and ECO 2)
      - vmac
-     - SIGNOFF FAIL (30 passed; ``levels``)
-     - +37.1 / +7.8
+     - SIGNOFF PASS (31 passed)
+     - +42.9 / +9.5
 
 Each ECO kept its start's netlist, clock trees and placement with the added cells listed under
-``[frozen]``: blanked samples added 49 cells to the top, guard overflow 27 to the lane and 92 to the top,
+``[frozen]``: blanked samples added 48 cells to the top, guard overflow 27 to the lane and 88 to the top,
 and none moved a start cell; ``frozen``, ``equiv``, ``rtl`` and the size goals passed in every ECO
 configuration.
 
@@ -95,8 +103,8 @@ Checks of the project's own, run by the same ``make signoff``:
      - base
      - ECO revision
    * - flat timing (setup SS; hold FF func / shift)
-     - +36.89 ps; +1.00 / -2.47 ps (fail)
-     - ECO 1: +36.89 ps; +0.83 / -2.53 ps (fail). ECO revision: +30.33 ps; +0.94 / -2.07 ps (fail)
+     - +25.14 ps; +5.58 / +5.58 ps
+     - ECO 1: +25.14 ps; +5.58 / +5.58 ps. ECO revision: +19.47 ps; +5.58 / +5.58 ps
    * - scan shift through every chain of the final netlists
      - pass: top 12 chains, partitions 2 each
      - pass: top 12 chains after each step, lane 2
@@ -113,29 +121,28 @@ Checks of the project's own, run by the same ``make signoff``:
 Figures
 ~~~~~~~
 
-The strip has 132,045 placed cells against 142,579 in release 1.0 (45 over the recovery target of
-132,000), and draws 150.8 mW at TT on the ``workload`` bench against 151.6 mW; the lane 32.6 mW
-(32.7), the readout 16.5 mW (16.6). The SLVT share is 6.3% in the lane, 4.2% in the readout and 6.5%
-in the top. Runs 034 and 035 give the figures by level and kind.
+The strip has 131,279 placed cells against 142,579 in release 1.0 (721 under the recovery target of
+132,000; 131,503 in the ECO revision), and draws 150.8 mW at TT on the ``workload`` bench against 151.6 mW; the lane 32.6 mW
+(32.7), the readout 16.5 mW (16.6). The SLVT share is 6.4% in the lane, 4.2% in the readout and 6.3%
+in the top. Run 037 gives the figures by level and kind.
 
 Pending rows
 ~~~~~~~~~~~~
 
-``signoff/pending`` lists each miss of run 035 with its figure and cause: the lane's clock-pin slew, the
-readout's slew at FF, flat hold at FF in shift mode, and the strip's 45 cells over the target, and in the ECO revision the lane's inherited clock leaf (62.89 ps).
-The top failed ``levels`` only because its partitions failed.
+``signoff/pending`` is empty: run 037 met every bar and every check of the project's own.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff`` in run 035's checkout wrote the views of both 1.1 revisions into ``build/handoff``
-(GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, for every level); they are built, not committed.
+``make handoff`` in run 037's checkout wrote the views of both 1.1 revisions into ``build/handoff``
+(GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, for every level); they
+are built, not committed.
 
 Rebuilding
 ~~~~~~~~~~
 
 From a clean checkout of this commit, ``make signoff SIGNOFF_RELEASE=1`` rebuilds both revisions and
-runs every check above against ``runs/signoff.csv``, which run 035 wrote.
+runs every check above against ``runs/signoff.csv``, which run 037 wrote.
 
 Release 1.0
 -----------

@@ -18,11 +18,12 @@ floorplan, clocking; Clevedon-VMAC interface: ports, commands, registers, resets
 
 ## Status
 
-Release 1.0 (commit 6638c02) is signed off. Release 1.1 is signed off at every level of the base by
-run 037: one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a clean clone of commit 14fda8a
+Release 1.0 (commit 6638c02) is signed off. Release 1.1 is signed off at every level of both
+revisions by run 037: one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a clean clone of commit 14fda8a
 with `build/` a link to an empty folder, which gave SIGNOFF PASS with the release bars on `vmac_lane`,
-`vmac_readout` and `vmac`, after `--record` runs of the same build. The ECO revision's sign-off runs
-of that invocation were still running when this was written; their rows below say so.
+`vmac_readout` and `vmac`, after `--record` runs of the same build, and SIGNOFF PASS with the release
+bars on every configuration of the ECO revision (blanked samples on the top, guard overflow on the
+lane and the top). Every check of our own passed, and `signoff/pending` is empty.
 
 Release 1.1 recovers area and power of the release 1.0 strip at their causes: scan chains stitched by
 clock gate, a hold margin of their own for scan hops, minimum input budgets on the readout's lane buses,
@@ -38,26 +39,26 @@ rewrote `runs/signoff.csv`), ran each again with the release bars (`--release`),
 revision on the new base and ran every check of our own. Before the ECO revision's sign-off runs
 began, the checkout was moved on to commit 7fa43cb, whose two top ECO configurations carry the
 `[frozen]` except lists that `make eco-frozen` wrote from this base's ECO reports; the other commits
-between are records, which no stage or run reads. It ran from 15:50 UTC on 2026-12-26.
+between are records, which no stage or run reads. It ran from 15:50 to 20:33 UTC on 2026-12-26.
 
 | level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
 |---|---|---|---|---|
 | `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) |
 | `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF PASS, release (29 passed) | the base's readout |
-| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: GO_TOP_VERDICT |
+| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) |
 
 | target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
 |---|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +24.8 ps, readout +44.5 ps, top +55.7 ps; flat +25.14 ps | lane +19.5 ps, top +43.6 / GO_TOP_SETUP ps; flat +25.14 / +19.47 ps |
-| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +5.9 ps, readout +5.6 ps, top +9.9 ps; flat +5.58 / +5.58 ps (func / shift) | lane +5.9 ps, top +9.9 / GO_TOP_HOLD ps; flat +5.58 / +5.58 and +5.58 / +5.58 ps |
+| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +24.8 ps, readout +44.5 ps, top +55.7 ps; flat +25.14 ps | lane +19.5 ps, top +43.6 / +42.9 ps; flat +25.14 / +19.47 ps |
+| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +5.9 ps, readout +5.6 ps, top +9.9 ps; flat +5.58 / +5.58 ps (func / shift) | lane +5.9 ps, top +9.9 / +9.5 ps; flat +5.58 / +5.58 and +5.58 / +5.58 ps |
 | throughput | 4 complex MACs per cycle | 4.0 (bench run `workload`) | 4.0, and 4.0 with blanked beats | 4.0 | 4.0, and 4.0 with blanked beats |
 | readout rate / latency | 1 result per cycle / at most 20 cycles | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 |
 | logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,702 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) |
 | placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,704 / 20,092 / 8,371 | 25,731 / 20,092 / 8,419 (ECO 1), 8,487 (ECO 2) |
 | placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 131,279 (721 under the recovery target) | 131,327 after ECO 1, 131,503 after ECO 2 |
 | SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.4% / 4.2% / 6.3% | 6.4% / 4.2% / 6.3% (ECO 1), 6.2% (ECO 2) |
-| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | lane 0.32%, top GO_TOP_IR; sum GO_IRSUM |
-| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | strip 150.8 mW (ECO 1), GO_TOP_POWER mW (ECO 2); lane 32.6 mW |
+| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | lane 0.32%, top 0.92%; sum 1.23% (ECO 1), 1.24% (ECO 2) |
+| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | strip 150.8 mW (ECO 1), 151.0 mW (ECO 2); lane 32.6 mW |
 | SRAMs | 13 | 13 | 13 | 13 | 13 |
 | starting utilization, lane / readout | 45% / 48% | 45.0% / 48.0% | unchanged | 45.0% / 48.0% | unchanged |
 | outline | strip of about 6:1 | 648.864 x 108.976 um (5.95:1); lanes 130.464 x 92.88 um, readout 70.416 x 92.88 um | unchanged | unchanged | unchanged |
@@ -65,7 +66,7 @@ between are records, which no stage or run reads. It ran from 15:50 UTC on 2026-
 | routing layers | partitions M1 to M6, top M1 to M7 | partitions M2 to M6, supply pins on M6; top M2 to M7, supply pins on M9 | unchanged | unchanged | unchanged |
 | coverage | 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
 | mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% after each step |
-| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO 1: top 48 added, 0 moved; ECO 2: lane 27 / 0, top GO_TOP_SIZE |
+| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO 1: top 48 added, 0 moved; ECO 2: lane 27 / 0, top 88 / 0 |
 
 The RTL is frozen at commit 179cdb1 (Clevedon-VMAC design plan, RTL freeze). The outlines come from the
 frozen RTL's netlist at the starting utilizations (run 015). Synthesis repeats exactly (run 014), and the
@@ -92,9 +93,11 @@ Closed: the specification and its reviews (rows R1 to R38), the reference model 
 of every unit, the testbench with coverage and mutants, repeatable synthesis, the 6:1 outline, the top's
 clock by register groups and its power grid on the M7 track grid, sign-off of every level of both
 revisions of release 1.0 with the release bars, sign-off of every level of the 1.1 base with the
-release bars (run 037), and the integration note.
+release bars (run 037), both 1.1 revisions signed off with the release bars (run 037), and the
+integration note. The hand-off views of both 1.1 revisions were written by `make handoff` in run 037's
+checkout.
 
-Open, in `signoff/pending` (run 037): OPEN_LIST
+Open, in `signoff/pending` (run 037): none; the file is empty.
 
 Weaknesses that fail no check:
 
@@ -125,7 +128,7 @@ Each was seen to fail on a bad input. `make signoff` runs them on the final layo
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
 | `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
 | `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, SS and FF, both modes | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | blanked samples +25.14 ps, +5.58 / +5.58 ps; with guard overflow +19.47 ps, +5.58 / +5.58 ps (setup; hold func / shift) |
-| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | GO_IRSUM_BOTH |
+| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | pass: 1.23% after ECO 1, 1.24% after ECO 2 |
 | `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
 | `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) |
 | `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | runs 034, 037 | run 037 |
