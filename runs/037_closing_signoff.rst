@@ -19,7 +19,7 @@ carry.
        rows: the electrical rounds had extracted the routed lane in the routing session (run 036).
        Fixed in c514538; 14fda8a then took the partitions' slew rows and the tops' levels rows out of
        ``signoff/pending``.
-   * - from 15:50
+   * - 15:50 to 20:33
      - 14fda8a
      - The closing run: every level of the base, the ECO revision on it, every sign-off run with
        ``--record`` and then ``--release``, and every check of the project's own.
@@ -173,3 +173,52 @@ Cells (``make cell-breakdown`` on the final databases)
 The strip has 131,279 placed cells (run 035: 132,045; release 1.0: 142,579), 721 under the recovery
 target of 132,000. SLVT share: lane 6.4%, readout 4.2%, top 6.3%. Cells on scan hops: lane 131 (115 on hops
 within a gate, 16 on the 24 hops across gates), readout 78, top 92 on its 1,512 hops.
+
+ECO revision
+------------
+
+The ECO builds ran beside the base's sign-off runs; their except lists came from this base's ECO
+reports (above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``--record``
+     - ``--release``
+     - setup SS / hold FF (ps)
+     - cells added, moved
+     - placed cells
+     - power TT (mW)
+   * - blanked samples, vmac
+     - PASS (30 passed)
+     - PASS (31 passed)
+     - +43.6 / +9.9
+     - 48, 0
+     - 8,419
+     - 150.85 (the strip)
+   * - guard overflow, vmac_lane
+     - PASS (29 passed)
+     - PASS (30 passed)
+     - +19.5 / +5.9
+     - 27, 0
+     - 25,731
+     - 32.58
+   * - guard overflow, vmac
+     - PASS (30 passed)
+     - PASS (31 passed)
+     - +42.9 / +9.5
+     - 88, 0
+     - 8,487
+     - 150.96 (the strip)
+
+``ir-sum``: 1.23% after blanked samples, 1.24% after guard overflow. Flat timing: blanked samples
++25.14 ps at SS, hold +5.58 ps (func) and +5.58 ps (shift) at FF; with guard overflow +19.47 ps,
++5.58 and +5.58 ps. Scan shift passed through every chain after each step (top 12 chains, lane 2),
+and the four-state reset simulation on the RTL of each step. The ECO revision's strip has 131,503
+placed cells; its SLVT share is 6.4% in the lane and 6.2% in the top (``make cell-breakdown`` with
+``CELL_DIR``).
+
+The run ended at 20:33 UTC. ``make handoff`` in the same checkout then wrote the views of both
+revisions, and ``.ci/run`` passed on a clean clone of da944ce with an empty HOME ("ci: 4 passed, 0
+failed").

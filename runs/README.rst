@@ -420,7 +420,7 @@ estimates. Each run's record gives its commit, cause and fix.
    * - 037
      - all levels, base and ECO revision
      - ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout; SIGNOFF PASS at every
-       base level with the release bars
+       level of both revisions with the release bars
      - lane +24.8, readout +44.5, top +55.7; flat +25.14
      - 0
      - lane +5.9, readout +5.6, top +9.9; flat +5.58 / +5.58
