@@ -116,6 +116,11 @@ Weaknesses that fail no check:
   these views; the flow keeps a 10 ps allowance at the stream pins only, where flat timing had found
   the miss, and flat timing is the check for every crossing (+5.58 ps worst in run 037).
 
+The partitions' electrical round (`flow/electrical.tcl`) repeats about 40 lines of the top's
+(`flow/top_eco.tcl`: extraction of a copy, the record of masters, the reroute of changed nets). They
+were left apart so that the top's stage that run 037 signed off stays as it ran; one shared procedure
+is the next clean-up, with a rebuild of the top.
+
 Release 1.0 is commit 6638c02. It rebuilds with `git checkout 6638c02` and `make signoff
 SIGNOFF_RELEASE=1` from an empty `build/`, against the record in that commit's `runs/signoff.csv`.
 
