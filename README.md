@@ -92,8 +92,7 @@ which give no figure by cause):
 Closed: the specification and its reviews (rows R1 to R38), the reference model and test cases, the RTL
 of every unit, the testbench with coverage and mutants, repeatable synthesis, the 6:1 outline, the top's
 clock by register groups and its power grid on the M7 track grid, sign-off of every level of both
-revisions of release 1.0 with the release bars, sign-off of every level of the 1.1 base with the
-release bars (run 037), both 1.1 revisions signed off with the release bars (run 037), and the
+revisions of release 1.0 and of release 1.1 with the release bars (runs 025 and 037), and the
 integration note. The hand-off views of both 1.1 revisions were written by `make handoff` in run 037's
 checkout.
 
@@ -112,8 +111,8 @@ Weaknesses that fail no check:
   (review row R32);
 - the partitions' timing views leave out the SDC's derates (`write_timing_model`), so the hold arc of
   a partition input reads short by the derates' share of its clock and delay, 10.3 ps at a lane's
-  stream pin (run 036). The top's own timing, and sign-off's `timing` and `levels` at the top, read
-  these views; the flow keeps a 10 ps allowance at the stream pins only, where flat timing had found
+  stream pin (run 036). The top's own timing, and sign-off's timing checks at the top, read these
+  views; the flow keeps a 10 ps allowance at the stream pins only, where flat timing had found
   the miss, and flat timing is the check for every crossing (+5.58 ps worst in run 037).
 
 The partitions' electrical round (`flow/electrical.tcl`) repeats about 40 lines of the top's
