@@ -159,12 +159,10 @@ $(ECO_DIR)/$(1)/$(2)/6_final.odb: $(ECO_DIR)/$(1)/$(2)/6_final.stamp
 	@head -2 $(ECO_DIR)/$(1)/$(2)/6_final.summary.txt
 
 $(ECO_DIR)/$(1)/$(2)/views.stamp: $(ECO_DIR)/$(1)/$(2)/6_final.odb FORCE
-	@$$(PYTHON) flow/stage_hash.py $$@ $$< flow/corners.tcl flow/views.tcl flow/sdc/$(2).sdc
+	@$$(PYTHON) flow/stage_hash.py $$@ $$< $(VIEW_SCRIPTS) flow/sdc/$(2).sdc
 
 $(ECO_DIR)/$(1)/$(2)/views/$(2).lef: $(ECO_DIR)/$(1)/$(2)/views.stamp
-	$(call eco_step,$(1),$(2),views_slow,CORNER=SS $(OPENROAD) -no_init -exit flow/views.tcl)
-	$(call eco_step,$(1),$(2),views_fast,CORNER=FF $(OPENROAD) -no_init -exit flow/views.tcl)
-	$(call eco_step,$(1),$(2),views_typical,CORNER=TT $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call eco_step,$(1),$(2),views,flow/views.sh $(2) $(ECO_DIR)/$(1)/$(2) $(ECO_DIR)/$(1)/$(2)/views)
 
 $(ECO_DIR)/$(1)/$(2)/views/$(2)_slow.lib $(ECO_DIR)/$(1)/$(2)/views/$(2)_fast.lib: $(ECO_DIR)/$(1)/$(2)/views/$(2).lef
 	@true

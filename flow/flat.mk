@@ -13,7 +13,7 @@ FLAT_WIRES ?= ideal
 # FLAT_ODB_<level> names another database of the level, such as an ECO revision's, at that stage.
 $(foreach level,vmac vmac_lane vmac_readout,$(eval FLAT_ODB_$(level) ?= $$(BUILD_DIR)/$(level)/$$(FLAT_STAGE_$(level)).odb))
 FLAT_SDC ?= flow/sdc/vmac.sdc
-FLAT_RUNS = func_ss func_ff shift_ss shift_ff
+FLAT_RUNS = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
 flat_parasitics = $(if $(filter 5_route 6_final,$(FLAT_STAGE_$(1))),extracted,$(FLAT_WIRES))
 
@@ -32,7 +32,7 @@ $(FLAT_LEVELS:%=$(FLAT_DIR)/%.v): $(FLAT_DIR)/%.v: $(FLAT_DIR)/%.stamp
 	> $(FLAT_DIR)/$*.export.log 2>&1 || { tail -20 $(FLAT_DIR)/$*.export.log; exit 1; }
 
 # FLAT TIMING
-# One session for each mode and corner: setup at SS, hold at FF.
+# One session for each mode and corner, each judging setup and hold.
 define flat_run
 flat-timing-$(1): $(FLAT_LEVELS:%=$(FLAT_DIR)/%.v)
 	@rm -f $(FLAT_DIR)/$(1).summary.txt
@@ -46,10 +46,12 @@ $(foreach run,$(FLAT_RUNS),$(eval $(call flat_run,$(run))))
 
 flat-timing: $(FLAT_RUNS:%=flat-timing-%)
 
+flat-export: $(FLAT_LEVELS:%=$(FLAT_DIR)/%.v)
+
 # STATIC IR ACROSS THE LEVELS
 # The top's drop and the worst partition's add up against the 2.5% limit.
 ir-sum:
 	$(PYTHON) tests/flat/ir_sum.py --build $(BUILD_DIR)
 
-.PHONY: flat-timing ir-sum $(FLAT_RUNS:%=flat-timing-%)
+.PHONY: flat-timing flat-export ir-sum $(FLAT_RUNS:%=flat-timing-%)
 .PRECIOUS: $(FLAT_LEVELS:%=$(FLAT_DIR)/%.stamp) $(FLAT_LEVELS:%=$(FLAT_DIR)/%.v)

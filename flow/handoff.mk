@@ -68,18 +68,45 @@ handoff_views_$(1) += $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds $(HANDOFF_DIR)/$(1)/$(2)
 	$(foreach corner,SS TT FF,$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(HANDOFF_CORNER_$(corner)).spef)
 endef
 
-# TIMING MODEL OF ONE CORNER
-# $(1) revision, $(2) level, $(3) corner
-define handoff_model
-$(HANDOFF_DIR)/$(1)/$(2)/stages/model_$(3).stamp: $(call handoff_partition_models,$(1),$(2),$(3)) FORCE
-	@$$(PYTHON) flow/stage_hash.py $$@ $(call handoff_final,$(1),$(2))/6_final.odb \
-		$(call handoff_final,$(1),$(2))/6_final.spef flow/sdc/$(2).sdc $(HANDOFF_SCRIPTS) \
-		$(call handoff_partition_models,$(1),$(2),$(3))
+# TIMING MODELS
+# A partition's views are those that the flow wrote from its final database. The top's are timed on the
+# flat layout of the revision (every level's netlist and extraction), which flat timing exports.
+HANDOFF_MODEL_FILES = $(foreach view,slow fast typical,$(view) $(foreach mode,func shift,$(foreach side,late early,\
+	$(view)_$(mode)_$(side))))
+HANDOFF_FLAT_base ?= $(BUILD_DIR)/flat
+HANDOFF_FLAT_eco ?= $(ECO_DIR)/guard_overflow/flat
+HANDOFF_FLAT_SETTINGS_eco ?= $(call eco_flat_odbs,guard_overflow)
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(HANDOFF_CORNER_$(3)).lib: $(HANDOFF_DIR)/$(1)/$(2)/stages/model_$(3).stamp
-	$$(call handoff_step,$(1),$(2),model_$(3),VIEW=model CORNER=$(3),$$@)
+# $(1) revision, $(2) level
+handoff_models = $(foreach file,$(HANDOFF_MODEL_FILES),$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(file).lib)
 
-handoff_views_$(1) += $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(HANDOFF_CORNER_$(3)).lib
+# $(1) revision, $(2) partition
+define handoff_partition_model
+$(HANDOFF_DIR)/$(1)/$(2)/stages/models.stamp: FORCE
+	@$$(PYTHON) flow/stage_hash.py $$@ $(foreach file,$(HANDOFF_MODEL_FILES),$(call handoff_final,$(1),$(2))/views/$(2)_$(file).lib)
+
+$(call handoff_models,$(1),$(2)) &: $(HANDOFF_DIR)/$(1)/$(2)/stages/models.stamp
+	@echo "handoff $(1)/$(2): models"
+	@for file in $(HANDOFF_MODEL_FILES); do cp $(call handoff_final,$(1),$(2))/views/$(2)_$$$$file.lib \
+	$(HANDOFF_DIR)/$(1)/$(2)/ || exit 1; done
+
+handoff_views_$(1) += $(call handoff_models,$(1),$(2))
+endef
+
+# $(1) revision
+define handoff_top_model
+$(HANDOFF_DIR)/$(1)/vmac/stages/models.stamp: FORCE
+	@$$(MAKE) --no-print-directory flat-export FLAT_STAGE=6_final FLAT_DIR=$(HANDOFF_FLAT_$(1)) $(HANDOFF_FLAT_SETTINGS_$(1))
+	@$$(PYTHON) flow/stage_hash.py $$@ $(foreach level,vmac vmac_lane vmac_readout,$(HANDOFF_FLAT_$(1))/$(level).v \
+		$(HANDOFF_FLAT_$(1))/$(level).spef) flow/sdc/vmac.sdc flow/corners.tcl flow/top_model.tcl flow/views.sh \
+		flow/model.tcl flow/model_lib.py
+
+$(call handoff_models,$(1),vmac) &: $(HANDOFF_DIR)/$(1)/vmac/stages/models.stamp
+	@echo "handoff $(1)/vmac: models"
+	@THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) flow/views.sh vmac $(HANDOFF_FLAT_$(1)) $(HANDOFF_DIR)/$(1)/vmac \
+	> $(HANDOFF_DIR)/$(1)/vmac/stages/models.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/vmac/stages/models.log; exit 1; }
+
+handoff_views_$(1) += $(call handoff_models,$(1),vmac)
 endef
 
 # CONSTRAINTS OF ONE MODE
@@ -98,13 +125,18 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
 	$(eval $(call handoff_level,$(revision),$(level)))\
-	$(foreach corner,SS TT FF,$(eval $(call handoff_model,$(revision),$(level),$(corner))))\
-	$(foreach mode,func shift,$(eval $(call handoff_constraints,$(revision),$(level),$(mode))))))
+	$(foreach mode,func shift,$(eval $(call handoff_constraints,$(revision),$(level),$(mode)))))\
+	$(foreach partition,vmac_lane vmac_readout,$(eval $(call handoff_partition_model,$(revision),$(partition))))\
+	$(eval $(call handoff_top_model,$(revision))))
+
+# Timing models alone, for the correlation with flat timing
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-models-$(revision): \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_models,$(revision),$(level)))))
 
 # TARGETS
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval handoff-$(revision): $(handoff_views_$(revision))))
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
-.PHONY: handoff $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+.PHONY: handoff $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision) handoff-models-$(revision))
 .PRECIOUS: $(HANDOFF_DIR)/%.stamp

@@ -23,28 +23,6 @@ if {$view eq "abstract"} {
   exit
 }
 
-# TIMING MODEL
-# One corner a session, from the functional mode. With several corners loaded, the fast model would take
-# the slow clock-to-output and hide hold misses at the top. Port drivers are left out, since a driving cell
-# on clk would enter every arc of the model.
-if {$view eq "model"} {
-  set corner $::env(CORNER)
-  foreach file [concat [corner_liberty $corner] [partition_models $corner]] {
-    read_liberty $file
-  }
-  read_db $final_dir/6_final.odb
-  read_spef $final_dir/6_final.spef
-
-  set ::env(SIGNOFF_MODE) func
-  set ::env(SDC_PORT_DRIVE) 0
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-
-  set name ${level}_[dict get $corner_names $corner]
-  write_timing_model -library_name $name -cell_name $level $view_dir/$name.lib
-  exit
-}
-
 # CONSTRAINTS
 # As signed off, with the port drivers and loads. SS and FF are loaded together, so that the budgets count
 # from the register nearest the mean clock arrival at both. The written file names that register's clock

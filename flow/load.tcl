@@ -45,11 +45,6 @@ if {$level eq "vmac"} {
   }
 }
 
-# The top's stages keep 10 ps more hold at the stream pins than the views show (flow/sdc/vmac.sdc says why).
-if {$level eq "vmac"} {
-  set ::SDC_VIEW_HOLD_ALLOWANCE 10.0
-}
-
 proc load_design {odb} {
   read_db $odb
   read_sdc $::env(SDC)

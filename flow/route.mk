@@ -43,15 +43,15 @@ $(ROUTE_LEVELS:%=$(BUILD_DIR)/%/6_final.odb): $(BUILD_DIR)/%/6_final.odb: $(BUIL
 	@head -2 $(@D)/6_final.summary.txt
 
 # VIEWS
-# Abstract LEF and one timing model a corner, each model in a session of its own, for the top.
+# Abstract LEF and the timing models of every corner and mode, each corner and mode in a session of its own.
+VIEW_SCRIPTS = flow/corners.tcl flow/views.tcl flow/views.sh flow/model.tcl flow/model_lib.py
+
 define route_views
 $(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/6_final.odb FORCE
-	@$(PYTHON) flow/stage_hash.py $$@ $$< $(call pnr_inputs,$(1)) flow/corners.tcl flow/views.tcl
+	@$(PYTHON) flow/stage_hash.py $$@ $$< $(call pnr_inputs,$(1)) $(VIEW_SCRIPTS)
 
 $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views.stamp
-$(call pnr_step,$(1),views_slow,CORNER=SS $(call pnr_tcl,flow/views.tcl))
-$(call pnr_step,$(1),views_fast,CORNER=FF $(call pnr_tcl,flow/views.tcl))
-$(call pnr_step,$(1),views_typical,CORNER=TT $(call pnr_tcl,flow/views.tcl))
+$(call pnr_step,$(1),views,flow/views.sh $(1) $(BUILD_DIR)/$(1) $(BUILD_DIR)/$(1)/views)
 
 views-$(1): $(BUILD_DIR)/$(1)/views/$(1).lef
 

@@ -1,7 +1,10 @@
 source flow/corners.tcl
+source flow/model.tcl
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
+set view_dir $::env(VIEW_DIR)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set view [dict get {SS slow FF fast TT typical} $corner]
 set_thread_count $::env(THREADS)
 
@@ -15,16 +18,24 @@ read_db $out_dir/6_final.odb
 read_spef $out_dir/6_final.spef
 
 # CONSTRAINTS
-# Port drivers are left out, since a driving cell on clk would enter every arc of the model.
+# Port drivers and loads are left out, since the model's tables take the slews and loads instead.
 set ::env(SDC_PORT_DRIVE) 0
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+model::interpose
 read_sdc $::env(SDC)
+if {$mode eq "shift"} {
+  model::open_clock_gates
+}
 
-file mkdir $out_dir/views
-write_timing_model -library_name ${level}_$view -cell_name $level $out_dir/views/${level}_$view.lib
+# FIGURES
+set model_dir $view_dir/model
+file mkdir $model_dir
+model::measure $level $model_dir/${level}_${view}_$mode.txt $model_dir/${level}_${view}_$mode.structure.lib \
+  [list read_spef $out_dir/6_final.spef]
 
 # ABSTRACT
 # Every routing layer of the partition is full, so the abstract blocks M1 to M6 and keeps the pins.
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/views/$level.lef
+if {$corner eq "SS" && $mode eq "func"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }

@@ -38,6 +38,10 @@ lef = "build/vmac_readout/views/vmac_readout.lef"
 gds = "build/vmac_readout/6_final.gds"
 lib = { slow = "build/vmac_readout/views/vmac_readout_slow.lib", fast = "build/vmac_readout/views/vmac_readout_fast.lib", typical = "build/vmac_readout/views/vmac_readout_typical.lib" }
 
+# PARTITION DERATES
+[timing]
+depth_derates = "the partitions' timing views carry their own sign-off derates (5% on cells and nets, 10% on the SRAMs), so the top sets 1.0 on the partition instances and counts each derate once"
+
 # PORT BUDGETS
 # Scan pins get 20% of their chain clock's period; in shift mode every other port gets 0.4 ns,
 # since the locked budgets cover the functional mode only.

@@ -29,6 +29,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# The partitions' views carry their own derates, so these stay off the arcs of the partition instances.
+# In flat timing the partitions are hierarchical and keep them.
+set partition_views [get_cells -quiet -filter "is_hierarchical == false" {u_lane0 u_lane1 u_lane2 u_lane3 u_readout}]
+if {[llength $partition_views]} {
+  set_timing_derate -early -cell_delay 1.0 $partition_views
+  set_timing_derate -late -cell_delay 1.0 $partition_views
+}
+
 # PORT DRIVERS AND LOADS
 # SDC_PORT_DRIVE set to 0 leaves them out, as in the partitions.
 set port_drive 1
@@ -63,16 +71,6 @@ proc port_budget {arrival delay patterns} {
 
 # SAMPLE, COEFFICIENT AND COMMAND STREAMS
 port_budget $clk_arrival 400 {smp_* cof_*}
-# The partitions' timing views leave out the derates above: write_timing_model times the lane's clock and
-# hold delay without them, so a stream pin's hold arc reads short by the derates' share, 10.3 ps at
-# smp_data[8] at FF (70.28 ps in the view against 80.63 ps with the lane's 148.1 ps clock at 1.05 and its
-# 62.7 ps of delay cells at 0.95), and flat timing failed hold there by 2.47 ps (run 035). The flow's top
-# stages set SDC_VIEW_HOLD_ALLOWANCE, in ps, and their hold repair then keeps that much more at the stream
-# pins. Sign-off and flat timing leave it unset and time the budget above.
-if {[info exists ::SDC_VIEW_HOLD_ALLOWANCE]} {
-  set_input_delay {*}$clk_arrival -min [expr {-$::SDC_VIEW_HOLD_ALLOWANCE}] \
-    [get_ports -filter {direction == input} {smp_* cof_*}]
-}
 port_budget $clk_arrival 530 {cmd_*}
 
 # RESULT STREAM
@@ -94,6 +92,10 @@ for {set chain 0} {$chain < 12} {incr chain} {
   }
 }
 
+# A wrapper around this level's own timing model has none of the inner pins and cells that the exceptions
+# below name, and the model's arcs already carry them.
+set inner_pins [expr {![info exists ::SDC_CONTEXT] || $::SDC_CONTEXT ne "model"}]
+
 # RESETS
 set reset_stages {
   rst_n     clk     {u_reset_sync.u_core_sync.stage1/D u_reset_sync.u_core_reg_sync.stage1/D}
@@ -103,6 +105,7 @@ foreach {port clock stages} $reset_stages {
   # The pin is asynchronous. A zero input delay on the clock of its own domain only marks it as constrained,
   # since the bound below replaces the setup check of every path from it and hold is false.
   set_input_delay 0 -clock $clock [get_ports $port]
+  if {!$inner_pins} continue
   # Each reset is asynchronous at its pin and enters a synchronizer in both clock domains. Bound its wire to
   # each first stage, so that an assertion arrives within two core cycles.
   set_max_delay 2000 -ignore_clock_latency -from [get_ports $port] -to [get_pins $stages]
@@ -111,27 +114,29 @@ foreach {port clock stages} $reset_stages {
 }
 
 # REGISTER CROSSING
-# The access fields are held on reg_clk from one cycle before the request rises until the acknowledge has
-# come back, so clk reads them only while they are stable. Bound them like the request itself.
-# The core samples them two clk edges after the request can first be caught, so 1 ns (review row R22).
-set held_fields [get_cells {u_regs.held_we u_regs.held_addr* u_regs.held_wdata*}]
-set_max_delay 1000 -ignore_clock_latency -from $held_fields -to [get_clocks clk]
-# Stable when clk reads them, so no hold check.
-set_false_path -hold -from $held_fields -to [get_clocks clk]
+if {$inner_pins} {
+  # The access fields are held on reg_clk from one cycle before the request rises until the acknowledge has
+  # come back, so clk reads them only while they are stable. Bound them like the request itself.
+  # The core samples them two clk edges after the request can first be caught, so 1 ns (review row R22).
+  set held_fields [get_cells {u_regs.held_we u_regs.held_addr* u_regs.held_wdata*}]
+  set_max_delay 1000 -ignore_clock_latency -from $held_fields -to [get_clocks clk]
+  # Stable when clk reads them, so no hold check.
+  set_false_path -hold -from $held_fields -to [get_clocks clk]
 
-# The read data is loaded on clk in the cycle that raises the acknowledge, and reg_clk reads it only after the
-# acknowledge has passed its synchronizer.
-set held_read_data [get_cells u_regs.held_rdata*]
-set_max_delay 2000 -ignore_clock_latency -from $held_read_data -to [get_clocks reg_clk]
-# Stable when reg_clk reads it, so no hold check.
-set_false_path -hold -from $held_read_data -to [get_clocks reg_clk]
+  # The read data is loaded on clk in the cycle that raises the acknowledge, and reg_clk reads it only after the
+  # acknowledge has passed its synchronizer.
+  set held_read_data [get_cells u_regs.held_rdata*]
+  set_max_delay 2000 -ignore_clock_latency -from $held_read_data -to [get_clocks reg_clk]
+  # Stable when reg_clk reads it, so no hold check.
+  set_false_path -hold -from $held_read_data -to [get_clocks reg_clk]
 
-# The request level enters its synchronizer on clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.request] -to [get_pins u_regs.u_request_sync.stage1/D]
-# A level into a synchronizer has no hold check.
-set_false_path -hold -from [get_cells u_regs.request] -to [get_pins u_regs.u_request_sync.stage1/D]
+  # The request level enters its synchronizer on clk.
+  set_max_delay 1000 -ignore_clock_latency -from [get_cells u_regs.request] -to [get_pins u_regs.u_request_sync.stage1/D]
+  # A level into a synchronizer has no hold check.
+  set_false_path -hold -from [get_cells u_regs.request] -to [get_pins u_regs.u_request_sync.stage1/D]
 
-# The acknowledge level enters its synchronizer on reg_clk.
-set_max_delay 2000 -ignore_clock_latency -from [get_cells u_regs.acknowledge] -to [get_pins u_regs.u_acknowledge_sync.stage1/D]
-# A level into a synchronizer has no hold check.
-set_false_path -hold -from [get_cells u_regs.acknowledge] -to [get_pins u_regs.u_acknowledge_sync.stage1/D]
+  # The acknowledge level enters its synchronizer on reg_clk.
+  set_max_delay 2000 -ignore_clock_latency -from [get_cells u_regs.acknowledge] -to [get_pins u_regs.u_acknowledge_sync.stage1/D]
+  # A level into a synchronizer has no hold check.
+  set_false_path -hold -from [get_cells u_regs.acknowledge] -to [get_pins u_regs.u_acknowledge_sync.stage1/D]
+}

@@ -195,8 +195,9 @@ set crossings {
 set boundary [get_pins -of_objects [get_cells {u_lane* u_readout}] -filter "name != clk && name != scan_en"]
 
 # REPORTS
-# Setup is judged at SS and hold at FF. The other check of the corner is reported for reference only.
-set side [dict get {SS max FF min} $corner]
+# Setup and hold are judged at every corner. The report details the check that binds at the corner, setup at
+# SS and hold at TT and FF, and gives the worst slack of the other.
+set side [dict get {SS max TT min FF min} $corner]
 set other [dict get {max min min max} $side]
 set check [dict get {max setup min hold} $side]
 set report $prefix.txt
@@ -293,6 +294,10 @@ if {![info exists total] || ![info exists failing_read]} {
 set worst [dict get $slacks [string toupper $check]]
 if {$worst eq "NaN" || $worst < 0} {
   fail "$check at $corner in $mode: worst slack $worst ps, $failing_read endpoints fail"
+}
+set reference [dict get $slacks REFERENCE]
+if {$reference eq "NaN" || $reference < 0} {
+  fail "[dict get {max setup min hold} $other] at $corner in $mode: worst slack $reference ps"
 }
 set worst_crossing [dict get $slacks "WORST CROSSING ENDPOINTS"]
 set worst_title none

@@ -83,6 +83,10 @@ max = 1000
 figure = "bench_blanked_macs_per_cycle"
 min = 4.0
 
+# PARTITION DERATES
+[timing]
+depth_derates = "the partitions' timing views carry their own sign-off derates (5% on cells and nets, 10% on the SRAMs), so the top sets 1.0 on the partition instances and counts each derate once"
+
 # PORT BUDGETS
 # As at the base.
 
