@@ -99,7 +99,7 @@ eco-synth-%: $(ECO_DIR)/%/design.json
 # or the base's. flow/eco_cones.py writes the patch from the revision's netlist, flow/eco_route.tcl applies,
 # legalizes and routes it, and the final stage, GDS and views are the base's own scripts.
 ECO_PARTITIONS = vmac_lane vmac_readout
-ECO_SCRIPTS = flow/eco_route.tcl $(PNR_COMMON) flow/corners.tcl flow/route_report.tcl flow/top_clock.tcl
+ECO_SCRIPTS = flow/eco_route.tcl $(PNR_COMMON) flow/corners.tcl flow/route_report.tcl flow/top_clock.tcl flow/sdc/partition_views.tcl
 
 # Folder of a level as a revision sees it: its own where it changes the level, else its start's.
 eco_level_dir = $(if $(filter base,$(1)),$(BUILD_DIR)/$(2),$(if $(filter $(2),$(ECO_LEVELS_$(1))),$(ECO_DIR)/$(1)/$(2),$(call eco_level_dir,$(ECO_START_$(1)),$(2))))

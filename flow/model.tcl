@@ -19,8 +19,12 @@ namespace eval ::model {
   variable port_clocks {}
   variable offsets {}
   # Points of the tables: the clock pin's slew, a data input's slew (ps) and an output's load (fF).
-  variable clock_slews {5 30 60}
-  variable data_slews {5 30 80}
+  variable clock_slews {2 15 60}
+  variable data_slews {5 30 80 160 320}
+  # The kit's cells allow 320 ps of slew at every corner.
+  variable max_slew 320.0
+  # Ports whose only bound is a set_max_delay, such as asynchronous resets: the model gives them no check.
+  variable asynchronous {}
   variable loads {1.44 5.76 11.52 23.04 46.08 92.16}
 }
 
@@ -144,8 +148,13 @@ proc ::model::measure {level file structure_file parasitics} {
       if {[lindex $kind 1] eq "combinational"} { lappend sources [lindex $kind 0] }
     }
   }
+  variable asynchronous
+  variable max_slew
+  foreach port $asynchronous {
+    puts $stream [join [list asynchronous $port] "\t"]
+  }
   dict for {port kinds} $arcs {
-    if {$port in $clock_ports} continue
+    if {$port in $clock_ports || $port in $asynchronous} continue
     if {![llength $kinds] && $port ni $sources} continue
     set object [get_ports $port]
     set direction [get_property $object direction]
@@ -242,6 +251,25 @@ proc ::model::measure {level file structure_file parasitics} {
         }
       }
     }
+  }
+
+  # LIMITS
+  # At the largest data slew, each input's worst slew on the cell pins that it drives inside the level: the
+  # view's max_transition keeps that within the cells' limit. The early view takes the cells' pin
+  # capacitance alone, without the wire inside.
+  foreach port [concat $inputs $feeds] {
+    set pins [get_pins -quiet -leaf -of_objects [get_nets -quiet -of_objects [get_ports $port]] -filter "direction == input"]
+    set worst 0.0
+    set capacitance 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set library_port [get_property $pin liberty_port]
+      if {$library_port ne ""} {
+        set capacitance [expr {$capacitance + [get_property $library_port capacitance]}]
+      }
+    }
+    set degradation [expr {max(0.0, $worst - [lindex $data_slews end])}]
+    puts $stream [join [list limit $port [format %.4f $capacitance] [format %.2f [expr {$max_slew - $degradation}]]] "\t"]
   }
   close $stream
 }

@@ -41,6 +41,8 @@ class Figures:
         self.clocks = {}      # name -> (period, [source ports])
         self.ports = {}       # port -> (direction, [clocks], [(related, type)])
         self.values = {}      # (port, clock or 'all') -> {(c, d, l): [8 or 4 values]}
+        self.asynchronous = set()
+        self.limits = {}      # input port -> (pin capacitance, max_transition)
         with open(path) as stream:
             for line in stream:
                 fields = line.rstrip("\n").split("\t")
@@ -49,6 +51,10 @@ class Figures:
                 elif fields[0] == "port":
                     kinds = [tuple(kind.split(":", 1)) for kind in fields[4].split(",") if kind]
                     self.ports[fields[1]] = (fields[2], fields[3].split(","), kinds)
+                elif fields[0] == "asynchronous":
+                    self.asynchronous.add(fields[1])
+                elif fields[0] == "limit":
+                    self.limits[fields[1]] = (float(fields[2]), float(fields[3]))
                 elif fields[0] == "value":
                     point = (float(fields[1]), float(fields[2]), float(fields[3]))
                     key = (fields[4], fields[5])
@@ -232,6 +238,7 @@ def main():
     parser.add_argument("--side", choices=["late", "early"], required=True)
     parser.add_argument("--structure", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--bound", help="a sign-off view's bound on its other sense, such as early=0.83 or late=1.2")
     parser.add_argument("figures", nargs="+")
     args = parser.parse_args()
 
@@ -252,6 +259,31 @@ def main():
                     continue
                 key = (port, related, kind)
                 arcs[key] = merge(arcs.get(key), tables, kind)
+
+    if args.bound:
+        other, bound = args.bound.split("=")
+        bound = float(bound)
+        for (port, related, kind), tables in arcs.items():
+            if kind in CHECKS:
+                continue
+            for edge in ("rise", "fall"):
+                late, early = tables.get((edge, "late")), tables.get((edge, "early"))
+                if late is None or early is None:
+                    continue
+                for point in late:
+                    if late[point] <= 0 or early[point] <= 0:
+                        continue
+                    ratio = early[point] / late[point] if other == "early" else late[point] / early[point]
+                    if (other == "early" and ratio < bound) or (other == "late" and ratio > bound):
+                        fail(f"{port} {kind} {edge} at {point}: {other} / {args.side} = {ratio:.3f}, "
+                             f"beyond the bound {bound} that the top's constraints apply")
+
+    asynchronous = set().union(*(one.asynchronous for one in all_figures))
+    limits = {}
+    for one in all_figures:
+        for port, (capacitance, slew) in one.limits.items():
+            old_cap, old_slew = limits.get(port, (capacitance, slew))
+            limits[port] = (min(capacitance, old_cap), min(slew, old_slew))
 
     with open(args.structure) as stream:
         lines = stream.read().split("\n")
@@ -280,7 +312,9 @@ def main():
                 related = re.search(r'related_pin\s*:\s*"([^"]+)"', text)
                 kind = re.search(r"timing_type\s*:\s*(\w+)", text).group(1)
                 sense = re.search(r"timing_sense\s*:\s*(\w+)", text)
-                if kind in TREE:
+                if pin in asynchronous:
+                    pass
+                elif kind in TREE:
                     scale = TREE[kind]
                     out += [re.sub(r'values\("([-\d.]+)"\)',
                                    lambda m: f'values("{float(m.group(1)) * scale:.5f}")', g) for g in group]
@@ -298,6 +332,18 @@ def main():
         pin_match = re.match(r'^\s*pin\("([^"]+)"\)', line)
         if pin_match:
             pin = pin_match.group(1)
+        elif re.match(r'^\s*bus\(', line):
+            pin = None
+        capacitance = re.match(r"^(\s*)capacitance : ", line)
+        if capacitance and pin in limits:
+            indent = capacitance.group(1)
+            pin_capacitance, slew = limits[pin]
+            if args.side == "early":
+                line = f"{indent}capacitance : {pin_capacitance:.4f};"
+            out.append(line)
+            out.append(f"{indent}max_transition : {slew:.2f};")
+            depth += opens - closes
+            continue
         if re.match(r"^\s*timing\(\)\s*\{", line):
             skipping = depth + 1
             group = [line]

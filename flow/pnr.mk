@@ -11,7 +11,7 @@ pnr_inputs = $(PNR_COMMON) flow/levels/$(1).tcl flow/sdc/$(1).sdc $(PNR_VIEWS_$(
 
 # The top places and times the partitions by the views of their routed databases.
 PNR_VIEWS_vmac = $(foreach level,$(PNR_LEVELS),$(foreach view,$(level).lef $(level)_slow.lib $(level)_fast.lib,\
-	$(BUILD_DIR)/$(level)/views/$(view)))
+	$(BUILD_DIR)/$(level)/views/$(view))) flow/sdc/partition_views.tcl
 
 # Runs one step into its own log, and shows the log's end when the step fails.
 # $(1) level, $(2) log name, $(3) command

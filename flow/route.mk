@@ -44,7 +44,7 @@ $(ROUTE_LEVELS:%=$(BUILD_DIR)/%/6_final.odb): $(BUILD_DIR)/%/6_final.odb: $(BUIL
 
 # VIEWS
 # Abstract LEF and the timing models of every corner and mode, each corner and mode in a session of its own.
-VIEW_SCRIPTS = flow/corners.tcl flow/views.tcl flow/views.sh flow/model.tcl flow/model_lib.py
+VIEW_SCRIPTS = flow/corners.tcl flow/views.tcl flow/views.sh flow/model.tcl flow/model_lib.py flow/sdc/partition_views.tcl
 
 define route_views
 $(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/6_final.odb FORCE

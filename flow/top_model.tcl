@@ -34,6 +34,9 @@ set ::clock_tree_built 1
 model::interpose
 read_sdc flow/sdc/vmac.sdc
 
+# The resets are bounded by set_max_delay alone, which no Liberty check can carry.
+set model::asynchronous [lmap {port clock stages} $reset_stages {set port}]
+
 # The partitions' constraints, which give the SRAMs 10% instead of 5%, are not read here.
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]

@@ -51,7 +51,10 @@ for view in slow fast typical; do
     done
   done
   side=$([ $view = slow ] && echo late || echo early)
-  ${PYTHON:-python3} flow/model_lib.py --name ${level}_$view --side $side \
+  corner=$(case $view in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac)
+  bound=$(sed -n "s/.*$corner {\([a-z]*\) \([0-9.]*\)}.*/--bound \1=\2/p" flow/sdc/partition_views.tcl)
+  if [ $level = vmac ]; then bound=; elif [ -z "$bound" ]; then echo "views.sh: no bound for $corner"; exit 1; fi
+  ${PYTHON:-python3} flow/model_lib.py --name ${level}_$view --side $side $bound \
     --structure $model_dir/${level}_${view}_func.structure.lib --out $view_dir/${level}_$view.lib \
     $model_dir/${level}_${view}_func.txt $model_dir/${level}_${view}_shift.txt
 done

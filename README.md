@@ -9,7 +9,7 @@ corner (0.63 V, 100 C), as a strip of four lane partitions and a readout partiti
 13 SRAMs. It ships in two revisions: the base, and the ECO revision, which adds the specification's two
 late changes (blanked samples, guard overflow) as ECOs on the routed base.
 
-![Final top level of the base, run 025](runs/vmac_final.png)
+![Final top level of release 1.1, run 037](runs/vmac_final_1_1.png)
 
 The documents are in `doc/`: the specification (Clevedon-VMAC design plan: structure, pipeline,
 floorplan, clocking; Clevedon-VMAC interface: ports, commands, registers, resets), the review of the plan
