@@ -541,13 +541,79 @@ Timing budgets
     feeds no register in the lane. These, the readout's ``tag_*`` inputs
     and every reset, scan and ready input keep 0 ps.
 
-  The top times the partitions' Liberty hold arcs against the arrivals that
-  the lanes' views give, which are a few picoseconds late, since the views
-  carry one clock-to-output for both analyses. Flat timing at FF in both
+  The top times the lane buses' hold with the lanes' early clock-to-output
+  at TT and FF (see Timing models). Flat timing at every corner in both
   modes times the whole path, so a budget that a rebuilt lane or top tree
   breaks shows there.
 - Vt: LVT for flops and clock buffers, SLVT for critical logic only, at most
   32% of cells.
+
+Timing models
+-------------
+
+Every level ships Liberty models that carry its sign-off conditions: the 5%
+early and late derates on cells and nets, and 10% on the SRAMs, each in the
+sense of its check. We write them with our own writer on OpenSTA, because
+``write_timing_model`` sets the constraints' derates aside while it times the
+level, keeps one clock-to-output, the late one, for both analyses, and times
+every check at an ideal clock and data slew. At FF the lane's ``smp_data[8]``
+gets a hold arc of 70.7 ps from it, where the lane with its derates needs
+81.4 ps at 5 ps of clock and data slew, and 78.1 ps at the slews that it sees
+in the strip (4 and 18 ps).
+
+- The writer loads one corner (its Liberty, the level's netlist and
+  extraction, the mode's constraints with their derates) and sets every
+  port's delay to 0 against its clock, with no clock uncertainty. At each
+  point of the tables it reads every port's setup and hold slack.
+- A setup constraint is the period less the setup slack (late data, early
+  clock), a hold constraint the negated hold slack (early data, late clock).
+  A clock-to-output or feedthrough delay is the period less the output's
+  setup slack in the late view and the output's hold slack in the early
+  view. ``write_timing_model`` gives only the structure: which port has
+  which arc against which clock, and each pin's capacitance.
+- Checks are tables over the clock pin's slew (2, 15 and 60 ps) and the data
+  slew (5 to 320 ps). Delays and output slews are tables over the clock
+  pin's or the input's slew and the load (1.44 to 92.16 fF).
+- Every input carries a ``max_transition`` of 320 ps, the cells' limit, less
+  the slew that the level's own wire adds to its first cells, so the top
+  repairs and checks the slew at a partition's pins as it does at its own
+  cells. The early views give an input the capacitance of its cells' pins
+  alone, the late views that of its whole net.
+- A partition's models come from its final database. The top's come from
+  the flat layout of every level, as flat timing reads it, so the
+  partitions' own derates enter the top's arcs as they do on the layout.
+  The top's resets are bounded only by ``set_max_delay``, which a Liberty
+  check can't carry, so its models give them no arc and the integration
+  note gives the bound.
+- For integration each level has a late and an early view per corner and
+  mode. They carry the same checks, and the late view serves setup, the
+  early view hold. In the lane at FF the early clock-to-output is 10 to 14%
+  below the late one, more than the 9.5% that the derates alone give, since
+  the slews along the path differ too.
+- The top's flow and sign-off read one view per corner for both modes. It
+  takes, arc by arc, the larger constraint of either mode, with the late
+  delays at SS, where setup binds, and the early delays at TT and FF, where
+  hold binds. Sign-off times the other sense from the same view with an
+  instance derate on the partitions: 0.83 early at SS and 1.20 late at TT
+  and FF. The writer fails a view whose own early and late delays lie beyond
+  these bounds (the lane's lie within 0.853 and 1.164). The flow, whose
+  sessions hold SS and FF together, sets 1.0 and repairs setup at SS and
+  hold at FF on the exact sense.
+- The views carry their derates, so apart from that conversion the top sets
+  1.0 on the partition instances' cell delays and the SoC sets 1.0 on the
+  ``vmac`` instance. Each derate is then counted once.
+- Port budgets count from the mean clock arrival at the registers that a
+  level's timing sees. With the partitions as views, the top's sign-off
+  counts only the top's registers, whose mean at SS lies 7.2 ps after that
+  of every register in flat timing, so its hold figures at the stream pins
+  read that much better than flat timing's. Flat timing is the check.
+- A load set after the first timing update drops the port net's parasitics
+  in OpenSTA until they are read again, so the writer reads the extraction
+  again after each load of the tables.
+- Left out: the SRAMs have a typical view only, and the kit has one set of
+  extraction rules, so one extraction serves every corner. The clock tree
+  path arcs that CTS reads are ``write_timing_model``'s, scaled by the
+  derates, and no timing reads them.
 
 Power grid
 ----------

@@ -258,10 +258,14 @@ proc ::model::measure {level file structure_file parasitics} {
   # view's max_transition keeps that within the cells' limit. The early view takes the cells' pin
   # capacitance alone, without the wire inside.
   foreach port [concat $inputs $feeds] {
-    set pins [get_pins -quiet -leaf -of_objects [get_nets -quiet -of_objects [get_ports $port]] -filter "direction == input"]
+    set net [get_nets -quiet $port]
+    if {![llength $net]} {
+      error "model.tcl: no net carries the name of the port $port"
+    }
     set worst 0.0
     set capacitance 0.0
-    foreach pin $pins {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_hierarchical]} continue
       set worst [expr {max($worst, [get_property $pin slew_max])}]
       set library_port [get_property $pin liberty_port]
       if {$library_port ne ""} {

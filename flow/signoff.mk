@@ -3,7 +3,7 @@
 # then runs the machine's signoff command on every level of the base, one run at a time, while the ECO
 # revisions are built on that base (blanked samples, then guard overflow on its result), and then on
 # every level of each revision, with the sums of the static IR drops; and beside them the project's own
-# checks on the final layouts: flat timing of the whole hierarchy at SS and FF in both modes, the scan
+# checks on the final layouts: flat timing of the whole hierarchy at SS, TT and FF in both modes, the scan
 # shift simulation of every chain, the four-state reset simulation, and, for the base, the floorplan and
 # layout targets of every level. It keeps going past a failure (make -k) and fails if any step failed.
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
