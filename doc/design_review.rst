@@ -6,9 +6,9 @@ requirements and the plan. Each row gives a case that failed on the plan as
 it then stood, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Rows R12 onwards
 come from later reviews of the changed plan, R25 onwards from the review of the
-outline at 6:1, and R32 onwards from the review of the area and power recovery
+outline at 6:1, R32 onwards from the review of the area and power recovery
 (scan order by clock gate, hop margin, minimum input budgets, M7 on its track
-grid).
+grid), and R39 onwards from the review of the timing models.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +300,11 @@ grid).
      - major
      - The budgets start from the early-derated launch, less the unshared
        derates and 5 ps: 14 ps for the near buses and 40 ps for the far
-       buses, whose feedthrough adds at least 29.8 ps.
-     - flat timing at FF in both modes
+       buses, whose feedthrough adds at least 29.8 ps. The partitions' early
+       views now carry the early clock-to-output, which the top reads at TT
+       and FF (Clevedon-VMAC design plan, Timing models), so the row is closed.
+     - flat timing at every corner in both modes; correlation of the views
+       with flat timing
    * - R33
      - A 7 ps hop margin against a worst loss of 9.1 ps in run 022, measured
        on chains by location. By clock gate the hops are longer (mean 5.0 um
@@ -349,3 +352,63 @@ grid).
        unchanged from the order by location and is left to the repair of
        slew and hold.
      - sign-off of the lane; ``make scan-sim-vmac_lane``
+   * - R39
+     - The top's constraints picked the partition instances by
+       ``is_hierarchical == false``, which matches nothing, since the
+       property reads 0. The 1.0 instance derate was never set, and the
+       top's 5% fell on arcs that carry their derates: ``u_lane1/rd_valid``
+       at SS took 327.06 ps instead of 311.49 ps.
+     - major
+     - The filter reads ``== 0``, and the constraints fail when only some
+       partitions are read as views.
+     - sign-off ``sdc`` of the top; correlation of the top's crossings
+   * - R40
+     - One view a corner times hold at SS through a partition's outputs with
+       late delays and setup at TT and FF with early ones. Hold at SS on
+       ``u_readout/lane1_*`` read 149.77 ps against 108.79 ps in flat
+       timing, and setup at FF on ``rd_*`` 732.41 against 710.13 ps.
+     - major
+     - Sign-off times the other sense with an instance derate on the
+       partitions (0.80 early at SS, 1.25 late at TT and FF), and the writer
+       fails a view whose own senses lie beyond it (the partitions' ratios
+       are 0.829 to 0.862). Flat timing judges setup and hold at every corner.
+     - flat timing; correlation of the top's crossings
+   * - R41
+     - Slews at partition inputs reach 447 ps at SS (``u_lane3`` reset),
+       388 ps (scan) and 326 ps (``ft_in_data[197]``), over the cells' 320 ps
+       and far past the 80 ps end of the data-slew index, where extrapolation
+       read hold on ``u_lane3/reset`` 33 to 48 ps optimistic. No check saw
+       these slews.
+     - major
+     - The data-slew index runs to 320 ps, and every view input carries a
+       ``max_transition`` of 320 ps less the slew that the partition's own
+       wire adds, so the top repairs and checks the slew at the pins.
+     - sign-off ``electrical`` of the top; correlation
+   * - R42
+     - The top's resets are bounded only by ``set_max_delay``, so a setup arc
+       written as the period less the slack depends on the mode: merged over
+       the modes, ``rst_n`` would carry 8052 ps against ``clk``.
+     - major
+     - The top's models give the resets no arc, and the integration note
+       gives their bound.
+     - correlation, which lists the two resets as bounded outside the views
+   * - R43
+     - Hold on ``smp_data*`` at SS read 52.88 ps with the views against
+       44.37 ps flat: 7.2 ps from the port budget's reference moving to the
+       mean of the top's own registers, and 4.3 ps from the view's pin
+       capacitance (1.21 fF with the lane's wire against 0.93 fF seen in
+       flat timing).
+     - minor
+     - The early views give an input its cells' pin capacitance alone. The
+       reference is a property of timing the top with views and is written
+       down in the plan; flat timing is the check.
+     - flat timing; correlation of the top's crossings
+   * - R44
+     - The plan gave the early clock-to-output as 12 to 14% below the late
+       one, where the lane gives 9.6 to 13.8%, and a hold need of 81.4 ps at
+       5 ps slews without the 78.1 ps at the strip's slews. The sign-off
+       rules still named flat timing at SS and FF only.
+     - minor
+     - The plan and the sign-off rules give the measured figures and every
+       corner.
+     - reading of the documents

@@ -594,9 +594,10 @@ in the strip (4 and 18 ps).
   takes, arc by arc, the larger constraint of either mode, with the late
   delays at SS, where setup binds, and the early delays at TT and FF, where
   hold binds. Sign-off times the other sense from the same view with an
-  instance derate on the partitions: 0.83 early at SS and 1.20 late at TT
+  instance derate on the partitions: 0.80 early at SS and 1.25 late at TT
   and FF. The writer fails a view whose own early and late delays lie beyond
-  these bounds (the lane's lie within 0.853 and 1.164). The flow, whose
+  these bounds. The partitions' lie between 0.829 (the readout's
+  ``queue_level`` at SS) and 1.207. The flow, whose
   sessions hold SS and FF together, sets 1.0 and repairs setup at SS and
   hold at FF on the exact sense.
 - The views carry their derates, so apart from that conversion the top sets

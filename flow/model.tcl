@@ -267,9 +267,11 @@ proc ::model::measure {level file structure_file parasitics} {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       if {[get_property $pin is_hierarchical]} continue
       set worst [expr {max($worst, [get_property $pin slew_max])}]
-      set library_port [get_property $pin liberty_port]
-      if {$library_port ne ""} {
-        set capacitance [expr {$capacitance + [get_property $library_port capacitance]}]
+      set library_cell [get_property [get_cells -of_objects $pin] liberty_cell]
+      foreach library_pin [get_lib_pins -quiet -of_objects $library_cell] {
+        if {[get_name $library_pin] eq [get_property $pin lib_pin_name]} {
+          set capacitance [expr {$capacitance + [get_property $library_pin capacitance]}]
+        }
       }
     }
     set degradation [expr {max(0.0, $worst - [lindex $data_slews end])}]
