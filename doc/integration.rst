@@ -324,9 +324,9 @@ database fails the target.
      - ``LEVEL.lef``
      - OpenROAD ``write_abstract_lef`` with every used layer blocked
    * - timing models
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - OpenSTA ``write_timing_model``, functional mode, one corner for each
-       session, without port drivers
+     - ``LEVEL_CORNER_MODE_SIDE.lib`` and ``LEVEL_CORNER.lib`` (below)
+     - the project's model writer on OpenSTA, one corner and mode for each
+       session, with the sign-off derates
    * - netlist
      - ``LEVEL.v``
      - the final database's netlist without fill and tap cells
@@ -339,10 +339,69 @@ database fails the target.
        final layout at SS and FF, with drivers and loads
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-Times are in ps and capacitances in fF. The top's models and constraints
-were computed through the partitions' models of the same revision and
-corner. The constraints name a register's clock pin as the reference of the
-port budgets, so each SDC belongs with the netlist of its own revision.
+Times are in ps and capacitances in fF. The top's models were timed on the
+flat layout of every level of the same revision, and its constraints through
+the partitions' sign-off views. The constraints name a register's clock pin
+as the reference of the port budgets, so each SDC belongs with the netlist
+of its own revision.
+
+Timing views
+------------
+
+Every view carries the sign-off derates: 5% early and late on cells and
+nets, and 10% on the SRAMs, each in the sense of its check. A setup arc was
+timed with late data and an early clock, a hold arc with early data and a
+late clock. One Liberty can hold only one value of a delay, so each level
+has a late and an early view for every corner (``slow``, ``typical``,
+``fast``) and mode (``func``, ``shift``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - setup and hold arcs
+     - clock-to-output and feedthrough arcs
+     - read for
+   * - ``LEVEL_CORNER_MODE_late.lib``
+     - ``MODE``
+     - both, derated
+     - late
+     - setup (``read_liberty -max``)
+   * - ``LEVEL_CORNER_MODE_early.lib``
+     - ``MODE``
+     - both, derated
+     - early
+     - hold (``read_liberty -min``)
+   * - ``LEVEL_CORNER.lib``
+     - both, each arc the larger constraint
+     - both, derated
+     - late at ``slow``, early at ``typical`` and ``fast``
+     - the strip's own top-level flow and sign-off
+
+The shift views carry the ``scan_*`` arcs on their chains' clocks
+(``reg_clk`` for chain 11, ``clk`` for the others) with ``scan_en`` held at
+1. Checks are tables over the clock pin's slew and the data slew, delays
+tables over the clock pin's or the input's slew and the load. Every input
+carries a ``max_transition`` (320 ps less the slew that the level's own wire
+adds), and the early views give an input the capacitance of its cells' pins
+alone. ``rst_n`` and ``reg_rst_n`` have no arc: each must reach the strip's
+synchronizers within 2 ns (Clocks and resets), which the SoC's constraints
+must carry as a ``set_max_delay`` from its own reset source.
+
+To instantiate ``vmac`` in the SoC, read the late view of the corner and mode
+with ``read_liberty -max`` and the early view with ``read_liberty -min``, and
+set a derate of 1.0 on the instance, early and late, on cell delays and
+checks, so that the SoC's own derates are not applied to arcs that already
+carry the strip's. The SoC's derates apply to its wires up to the strip's
+pins as usual. A tool that takes one Liberty per corner should read the
+late view for setup and the early view for hold in runs of their own.
+
+The strip's own sign-off reads the partitions' ``LEVEL_CORNER.lib`` in both
+modes and times the other sense of each delay from it by an instance derate
+on the partitions: 0.80 early at SS and 1.25 late at TT and FF, bounds that
+the writer checks every view against (Clevedon-VMAC design plan, Timing
+models). The partitions' instances otherwise take a derate of 1.0.
 
 What the views rest on
 ----------------------
@@ -358,11 +417,13 @@ What the views rest on
 - The ``fakeram7_64x256`` ships no simulation model and the
   ``fakeregfile_128x64`` one has the wrong ports, so a gate-level simulation
   of the netlists needs the project's own models in ``tb/models``.
-- The models cover the functional mode only. Scan shift is timed from the
-  shift constraints on the netlist and parasitics.
-- The top is signed off against its partitions' models. Flat timing over
-  every level's netlist and extraction is a check of the project's own
-  (``make flat-timing``).
+- The models' figures come from the static timer on one extraction, and
+  their tables are interpolated between their points. The correlation of
+  every model against flat timing (``make correlate-base`` and
+  ``make correlate-eco``) bounds the error that integration sees.
+- The top is signed off against its partitions' sign-off views. Flat timing
+  over every level's netlist and extraction, at every corner in both modes,
+  is a check of the project's own (``make flat-timing``).
 
 Revisions
 ---------

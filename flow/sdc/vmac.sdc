@@ -33,26 +33,26 @@ set_timing_derate -late -net_delay 1.05
 # The partitions' views carry their own derates, so the derates above stay off their arcs. Sign-off reads one
 # view a corner and times the other sense of its delays by the bound of flow/sdc/partition_views.tcl. In flat
 # timing the partitions are hierarchical and keep the derates above.
-set partitions [get_cells -quiet {u_lane0 u_lane1 u_lane2 u_lane3 u_readout}]
+set partition_cells [get_cells -quiet {u_lane0 u_lane1 u_lane2 u_lane3 u_readout}]
 set partition_views [get_cells -quiet -filter "is_hierarchical == 0" {u_lane0 u_lane1 u_lane2 u_lane3 u_readout}]
-if {[llength $partition_views] && [llength $partition_views] != [llength $partitions]} {
-  error "vmac.sdc: [llength $partition_views] of [llength $partitions] partitions are read by their views"
+if {[llength $partition_views] && [llength $partition_views] != [llength $partition_cells]} {
+  error "vmac.sdc: [llength $partition_views] of [llength $partition_cells] partitions are read by their views"
 }
 if {[llength $partition_views]} {
   source flow/sdc/partition_views.tcl
-  set sense {early 1.0 late 1.0}
-  set corner ""
+  set view_sense {early 1.0 late 1.0}
+  set signoff_corner ""
   if {[info exists ::env(SIGNOFF_CORNER)]} {
-    set corner $::env(SIGNOFF_CORNER)
+    set signoff_corner $::env(SIGNOFF_CORNER)
   }
   if {[info exists ::SIGNOFF_CORNER]} {
-    set corner $::SIGNOFF_CORNER
+    set signoff_corner $::SIGNOFF_CORNER
   }
-  if {[dict exists $partition_view_other_sense $corner]} {
-    set sense [dict merge $sense [dict get $partition_view_other_sense $corner]]
+  if {[dict exists $partition_view_other_sense $signoff_corner]} {
+    set view_sense [dict merge $view_sense [dict get $partition_view_other_sense $signoff_corner]]
   }
-  set_timing_derate -early -cell_delay [dict get $sense early] $partition_views
-  set_timing_derate -late -cell_delay [dict get $sense late] $partition_views
+  set_timing_derate -early -cell_delay [dict get $view_sense early] $partition_views
+  set_timing_derate -late -cell_delay [dict get $view_sense late] $partition_views
 }
 
 # PORT DRIVERS AND LOADS
