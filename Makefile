@@ -19,6 +19,7 @@ include flow/eco.mk
 include flow/signoff.mk
 include flow/ci.mk
 include flow/handoff.mk
+include tests/correlation/correlation.mk
 
 FORCE:
 

@@ -64,12 +64,15 @@ proc ::model::port_delay {command arguments} {
     error "model.tcl: can't read the port delay '$arguments'"
   }
   lassign $positional delay objects
+  # An input's arrival counts from the reference pin's clock, and an output's requirement too, so the offset
+  # adds to an input delay and comes off an output delay.
   if {$referenced} {
     set name [get_name [sta::get_clock_error clock $clock]]
     if {![dict exists $offsets $name]} {
       dict set offsets $name [mean_clock_arrival $name]
     }
-    set delay [expr {$delay + [dict get $offsets $name]}]
+    set sign [expr {$command eq "::model::original_set_output_delay" ? -1 : 1}]
+    set delay [expr {$delay + $sign * [dict get $offsets $name]}]
   }
   if {$clock ne ""} {
     set name [get_name [sta::get_clock_error clock $clock]]

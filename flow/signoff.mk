@@ -3,9 +3,9 @@
 # then runs the machine's signoff command on every level of the base, one run at a time, while the ECO
 # revisions are built on that base (blanked samples, then guard overflow on its result), and then on
 # every level of each revision, with the sums of the static IR drops; and beside them the project's own
-# checks on the final layouts: flat timing of the whole hierarchy at SS, TT and FF in both modes, the scan
-# shift simulation of every chain, the four-state reset simulation, and, for the base, the floorplan and
-# layout targets of every level. It keeps going past a failure (make -k) and fails if any step failed.
+# checks on the final layouts: flat timing of the whole hierarchy at SS, TT and FF in both modes, the
+# correlation of every level's timing views with flat timing, the scan shift simulation of every chain, the
+# four-state reset simulation, and, for the base, the floorplan and layout targets of every level. It keeps going past a failure (make -k) and fails if any step failed.
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
@@ -110,7 +110,18 @@ $(ECO_NAMES:%=signoff-eco-scan-%): signoff-eco-scan-%: eco-%
 $(ECO_NAMES:%=signoff-eco-xcheck-%): signoff-eco-xcheck-%: $(ECO_DIR)/%/design.json
 	FLOW_HOME=$(FLOW_HOME) tests/xcheck/run.sh --rtl $(ECO_DIR)/$*/src/rtl --out $(ECO_DIR)/$*/xcheck
 
-signoff-owns: $(SIGNOFF_OWN:%=signoff-own-%) \
+# CORRELATION OF THE VIEWS
+# Every level's timing views of the base and of the ECO revision against flat timing of the same layout,
+# once flat timing has exported it, and the top's partition crossings as signed off beside flat timing's.
+CORRELATE_JOBS ?= 4
+signoff-own-views: signoff-own-flat
+	$(MAKE) handoff-models-base
+	$(MAKE) -k -j $(CORRELATE_JOBS) correlate-base crossings-base
+signoff-eco-views: signoff-eco-flat-guard_overflow
+	$(MAKE) handoff-models-eco
+	$(MAKE) -k -j $(CORRELATE_JOBS) correlate-eco crossings-eco
+
+signoff-owns: $(SIGNOFF_OWN:%=signoff-own-%) signoff-own-views signoff-eco-views \
 	$(foreach name,$(ECO_NAMES),$(SIGNOFF_ECO_OWN:%=signoff-eco-%-$(name)))
 
 # The base first, two levels at a time; then the sign-off runs, one after another, beside the ECO builds
@@ -121,6 +132,6 @@ signoff:
 	$(MAKE) -k -j 2 signoff-runs signoff-owns || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-build signoff-runs signoff-runs-base signoff-runs-eco signoff-owns $(SIGNOFF_LEVELS:%=signoff-run-%) \
+.PHONY: signoff signoff-build signoff-runs signoff-runs-base signoff-runs-eco signoff-owns signoff-own-views signoff-eco-views $(SIGNOFF_LEVELS:%=signoff-run-%) \
 	$(SIGNOFF_OWN:%=signoff-own-%) $(ECO_NAMES:%=signoff-eco-run-%) \
 	$(foreach name,$(ECO_NAMES),$(SIGNOFF_ECO_OWN:%=signoff-eco-%-$(name)))
