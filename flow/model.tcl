@@ -23,6 +23,8 @@ namespace eval ::model {
   variable data_slews {5 30 80 160 320}
   # The kit's cells allow 320 ps of slew at every corner.
   variable max_slew 320.0
+  # The port driver of the sign-off configurations
+  variable clock_driver BUFx4_ASAP7_75t_L
   # Ports whose only bound is a set_max_delay, such as asynchronous resets: the model gives them no check.
   variable asynchronous {}
   variable loads {1.44 5.76 11.52 23.04 46.08 92.16}
@@ -279,6 +281,20 @@ proc ::model::measure {level file structure_file parasitics} {
     }
     set degradation [expr {max(0.0, $worst - [lindex $data_slews end])}]
     puts $stream [join [list limit $port [format %.4f $capacitance] [format %.2f [expr {$max_slew - $degradation}]]] "\t"]
+  }
+
+  # CLOCK PINS
+  # The wire behind a clock pin shields part of its capacitance from the driver, so the whole net's
+  # capacitance would make the clock late. The slew that the sign-off driver gives at the pin, on the
+  # extracted net, is written with the driver's Liberty, where model_lib.py finds the effective capacitance.
+  variable clock_driver
+  set library [get_property [lindex [get_lib_cells */$clock_driver] 0] library]
+  foreach port $clock_ports {
+    set object [get_ports $port]
+    set_driving_cell -lib_cell $clock_driver -pin Y -input_transition_rise 0 -input_transition_fall 0 $object
+    uplevel #0 $parasitics
+    puts $stream [join [list clock_drive $port $clock_driver [get_property $library filename] \
+      [get_property $object slew_max_rise] [get_property $object slew_max_fall]] "\t"]
   }
   close $stream
 }

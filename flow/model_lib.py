@@ -17,6 +17,7 @@ arc, the larger constraint and the later (late view) or earlier (early view) del
   model_lib.py --name NAME --side late|early --structure FILE --out FILE FIGURES [FIGURES ...]
 """
 import argparse
+import gzip
 import math
 import re
 import sys
@@ -43,6 +44,7 @@ class Figures:
         self.values = {}      # (port, clock or 'all') -> {(c, d, l): [8 or 4 values]}
         self.asynchronous = set()
         self.limits = {}      # input port -> (pin capacitance, max_transition)
+        self.clock_drives = {}  # clock port -> (driver, Liberty file, rise slew, fall slew)
         with open(path) as stream:
             for line in stream:
                 fields = line.rstrip("\n").split("\t")
@@ -53,6 +55,8 @@ class Figures:
                     self.ports[fields[1]] = (fields[2], fields[3].split(","), kinds)
                 elif fields[0] == "asynchronous":
                     self.asynchronous.add(fields[1])
+                elif fields[0] == "clock_drive":
+                    self.clock_drives[fields[1]] = (fields[2], fields[3], float(fields[4]), float(fields[5]))
                 elif fields[0] == "limit":
                     self.limits[fields[1]] = (float(fields[2]), float(fields[3]))
                 elif fields[0] == "value":
@@ -142,6 +146,40 @@ def arc_tables(figures, port, related, kind):
         if not finite:
             tables[key] = None
     return tables
+
+
+def driver_tables(path, cell):
+    """The driver's output transition tables {'rise'|'fall': (slews, loads, rows)}."""
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as stream:
+        text = stream.read()
+    start = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)" % re.escape(cell), text)
+    if not start:
+        fail(f"{path} has no cell {cell}")
+    body = text[start.end():]
+    following = re.search(r"\n  cell\s*\(", body)
+    body = body[:following.start()] if following else body
+    tables = {}
+    for edge in ("rise", "fall"):
+        match = re.search(r"%s_transition\s*\([^)]*\)\s*\{\s*index_1\s*\(\"([^\"]+)\"\);\s*"
+                          r"index_2\s*\(\"([^\"]+)\"\);\s*values\s*\((.*?)\);" % edge, body, re.S)
+        if not match:
+            fail(f"{cell} in {path} has no {edge}_transition table")
+        slews = [float(v) for v in match.group(1).split(",")]
+        loads = [float(v) for v in match.group(2).split(",")]
+        rows = [[float(v) for v in row.split(",")] for row in re.findall(r"\"([^\"]+)\"", match.group(3))]
+        tables[edge] = (slews, loads, rows)
+    return tables
+
+
+def effective_capacitance(tables, edge, slew):
+    """The load at which the driver's first row (its sharpest input) gives this output slew."""
+    slews, loads, rows = tables[edge]
+    row = rows[0]
+    for (load_a, slew_a), (load_b, slew_b) in zip(zip(loads, row), zip(loads[1:], row[1:])):
+        if slew_a <= slew <= slew_b or (load_a == loads[0] and slew < slew_a):
+            return load_a + (slew - slew_a) * (load_b - load_a) / (slew_b - slew_a)
+    fail(f"an output slew of {slew} ps lies beyond the driver's table")
 
 
 def merge(first, second, kind):
@@ -285,6 +323,12 @@ def main():
             old_cap, old_slew = limits.get(port, (capacitance, slew))
             limits[port] = (min(capacitance, old_cap), min(slew, old_slew))
 
+    clock_capacitance = {}
+    for port, (driver, path, rise, fall) in figures.clock_drives.items():
+        tables = driver_tables(path, driver)
+        clock_capacitance[port] = (effective_capacitance(tables, "rise", rise)
+                                   + effective_capacitance(tables, "fall", fall)) / 2
+
     with open(args.structure) as stream:
         lines = stream.read().split("\n")
 
@@ -335,7 +379,9 @@ def main():
         elif re.match(r'^\s*bus\(', line):
             pin = None
         capacitance = re.match(r"^(\s*)capacitance : ", line)
-        if capacitance and pin in limits:
+        if capacitance and pin in clock_capacitance:
+            line = f"{capacitance.group(1)}capacitance : {clock_capacitance[pin]:.4f};"
+        elif capacitance and pin in limits:
             indent = capacitance.group(1)
             pin_capacitance, slew = limits[pin]
             if args.side == "early":
