@@ -18,6 +18,13 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# TIES
+# Synthesis ties every constant of the top to one cell, so the far lanes' unused feedthrough inputs (402
+# partition pins) hung on one net, with a slew of 59.75 ns at SS against the views' limit at those pins.
+# Each tied pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Repair skips a net held constant, so scan_en, which reaches every flop of the strip, is repaired with
 # its case analysis lifted and then held at 0 again, as in the functional mode.
