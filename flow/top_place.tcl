@@ -16,7 +16,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-estimate_parasitics -placement
 
 # TIES
 # Synthesis ties every constant of the top to one cell, so the far lanes' unused feedthrough inputs (402
@@ -24,6 +23,7 @@ estimate_parasitics -placement
 # Each tied pin gets a tie cell of its own beside it.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Repair skips a net held constant, so scan_en, which reaches every flop of the strip, is repaired with
