@@ -19,10 +19,68 @@ foreach inst [$block getInsts] {
 
 # TIES
 # Synthesis ties every constant of the top to one cell, so the far lanes' unused feedthrough inputs (402
-# partition pins) hung on one net, with a slew of 59.75 ns at SS against the views' limit at those pins.
-# Each tied pin gets a tie cell of its own beside it.
-repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+# partition pins) hung on one net across the strip, with a slew of 59.75 ns at SS against the views' limit
+# at those pins. A tie cell for each pin crowded the channels (14,666 global-route overflows), so each run
+# of up to 16 loads of one instance, in order along the edge, gets a tie cell of its own at their middle.
+proc split_ties {master_name group_size} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master} continue
+    set net [[lindex [$tie getITerms] 0] getNet]
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      list [[$iterm getInst] getName] $x $y $iterm
+    }]
+    set loads [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $loads]]]
+    set groups {}
+    set group {}
+    foreach load $loads {
+      if {[llength $group] == $group_size || ([llength $group] && [lindex $group end 0] ne [lindex $load 0])} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    set first 1
+    foreach group $groups {
+      if {$first} {
+        set cell $tie
+        set first 0
+      } else {
+        incr count
+        set cell [odb::dbInst_create $block $master tie_split_$count]
+        set branch [odb::dbNet_create $block tie_net_split_$count]
+        foreach iterm [$cell getITerms] {
+          if {[$iterm isOutputSignal]} { $iterm connect $branch }
+        }
+        foreach load $group {
+          set iterm [lindex $load 3]
+          $iterm disconnect
+          $iterm connect $branch
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $cell setPlacementStatus PLACED
+    }
+  }
+  return $count
+}
+foreach tie {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} {
+  puts "ties split from $tie: [split_ties $tie 16]"
+}
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
