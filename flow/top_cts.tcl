@@ -56,8 +56,14 @@ proc trunk_run {feed x_from x_to name} {
   return $feed
 }
 
+# The trunk's first stage stands at the pin. With 65 um of wire between the pin and the west bay's stage,
+# a model of the strip, which can show the driver outside only a lumped load, timed the clock 2 to 4 ps
+# late against flat timing (run 039).
+set port_box [[$block findBTerm clk] getBBox]
+set pin_net [new_clock_stage $clock_port_net $trunk_master trunk_pin \
+  [expr {[ord::dbu_to_microns [$port_box xMax]] + 1.0}] [ord::dbu_to_microns [$port_box yMin]]]
 set west_x [expr {$west_bay / 2}]
-set west_net [new_clock_stage $clock_port_net $trunk_master trunk_west $west_x $trunk_y]
+set west_net [new_clock_stage $pin_net $trunk_master trunk_west $west_x $trunk_y]
 set tap_nets [dict create]
 set centre_x [dict get $taps u_readout]
 dict set tap_nets u_readout [trunk_run $west_net $west_x $centre_x u_readout]
