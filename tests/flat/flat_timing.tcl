@@ -252,6 +252,44 @@ report_checks -through $boundary -path_delay $side -format end -group_path_count
 heading $report "reference"
 report_worst_slack -$other -digits 2 >> $report
 
+# SLEW
+# Every pin within its Liberty limit, flat. Nets of tie cells are left out and counted: a tie is an
+# open-source driver with no arc in the kit's Liberty, and the timer gives its net a slew that grows with
+# the load, on a net that never switches (signoff/pending).
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 2
+set slew_report [sta::redirect_string_end]
+set slew_misses {}
+set tie_pins 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} continue
+  set driver ""
+  foreach object [get_pins -quiet $pin] {
+    set edges [[lindex [$object vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        set driver [$edge from_pin]
+      }
+    }
+    $edges finish
+  }
+  if {$driver ne "" && [$driver instance] ne "NULL" && [string match TIE* [[[$driver instance] cell] name]]} {
+    incr tie_pins
+    continue
+  }
+  lappend slew_misses "$pin $slew ps (at most $limit)"
+}
+set stream [open $report a]
+puts $stream "\n### SLEW\npins over their limit off tie nets: [llength $slew_misses]; on tie nets: $tie_pins"
+foreach miss [lrange $slew_misses 0 19] {
+  puts $stream $miss
+}
+close $stream
+if {[llength $slew_misses]} {
+  fail "[llength $slew_misses] pins over their slew limit at $corner in $mode, the worst [lindex $slew_misses 0]"
+}
+
 # PARSE
 # The summary is read back from the report, so a section that is missing or holds no slack fails.
 set stream [open $report]
