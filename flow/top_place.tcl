@@ -19,9 +19,10 @@ foreach inst [$block getInsts] {
 
 # TIES
 # Synthesis ties every constant of the top to one cell, so the far lanes' unused feedthrough inputs (402
-# partition pins) hung on one net across the strip, with a slew of 59.75 ns at SS against the views' limit
-# at those pins. A tie cell for each pin crowded the channels (14,666 global-route overflows), so each run
-# of up to 16 loads of one instance, in order along the edge, gets a tie cell of its own at their middle.
+# partition pins) hung on one net across the strip. Each run of up to 16 loads of one instance, in order
+# along the edge, gets a tie cell of its own at their middle; a tie for each pin crowded the channels
+# (14,666 global-route overflows). The timer still gives these nets a slew over the views' limit, since a
+# tie is an open-source driver with no arc (signoff/pending).
 proc split_ties {master_name group_size} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
