@@ -403,6 +403,44 @@ on the partitions: 0.80 early at SS and 1.25 late at TT and FF, bounds that
 the writer checks every view against (Clevedon-VMAC design plan, Timing
 models). The partitions' instances otherwise take a derate of 1.0.
 
+Correlation with flat timing
+----------------------------
+
+``make correlate-base`` and ``make correlate-eco`` time every port of every
+level's views in a wrapper that holds the model alone, with the level's own
+clocks, port budgets, drivers and loads, and the same ports on the flat
+layout, at SS, TT and FF in both modes, for setup and hold. They fail where a
+view's slack lies more than 2 ps above flat timing's (Runs, run 039). The
+figures below are the worst over corners and modes of run 040's layouts,
+model slack less flat slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst optimism, setup / hold (ps)
+     - worst pessimism, setup / hold (ps)
+     - where the pessimism lies
+   * - ``vmac_lane``
+     - 0.65 / 1.12
+     - 18.20 / 33.62
+     - ``ft_in_*``: a lumped pin capacitance for 120 um of wire
+   * - ``vmac_readout``
+     - 0.60 / 0.99
+     - 0.76 / 4.98
+     - ``lane3_data*``
+   * - ``vmac``
+     - 1.42 / 1.39
+     - 15.06 / 14.63
+     - ``scan_in[2]``: 121 um of wire before its first buffer
+
+The views' pin capacitance is lumped. Where a long wire lies behind a pin
+(the lane's feedthrough inputs, the strip's ``scan_in[2]``), the late view's
+whole-net capacitance slows the driver outside more than the shielded net
+does, and the early view's pin capacitance speeds it, so both sides are
+pessimistic. A clock pin carries the capacitance at which the sign-off driver
+(``BUFx4``) gives the slew that the extracted net gives it.
+
 What the views rest on
 ----------------------
 

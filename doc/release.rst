@@ -1,6 +1,39 @@
 Clevedon-VMAC releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 makes every timing view of the strip carry the sign-off conditions, checks each view against
+flat timing, and closes the top on the corrected views. The RTL, the function, the partitions' layouts,
+the two ECOs and every sign-off bar are those of release 1.1. It is not signed off yet: its closing run
+has not run.
+
+What changed
+~~~~~~~~~~~~
+
+- Timing views come from the project's own writer on OpenSTA: a late and an early view per corner and
+  mode, whose checks and delays carry the 5% derates and the SRAMs' 10% in the sense of each analysis,
+  as tables over the clock pin's slew, the data slew and the load. The top's views are timed on the
+  flat layout of every level. Inputs carry a ``max_transition``, and the resets no arc (Clevedon-VMAC
+  design plan, Timing models; Design review, R39 to R44; run 038).
+- Shift-mode views stand beside the functional ones, with the ``scan_*`` arcs on their chains' clocks.
+- The top sets 1.0 on the partition instances, since their views carry the derates. Sign-off reads one
+  view a corner and times its other sense by a bound that the writer checks every view against.
+- The top's 10 ps hold allowance at the stream pins is gone, and its hold repair works to the views.
+- The top splits its tie nets (one tie cell for each run of up to 16 tied pins) and drives its trunk from
+  a stage at the ``clk`` pin.
+- ``make correlate-base`` and ``make correlate-eco`` compare every port of every view with flat timing
+  and fail on more than 2 ps of optimism (run 039). Flat timing judges setup and hold at SS, TT and FF.
+- ``make handoff`` writes the 1.2 views of both revisions (Clevedon-VMAC integration, Timing views).
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is commit 7779fea. It rebuilds with ``git checkout 7779fea`` and ``make signoff
+SIGNOFF_RELEASE=1`` from an empty ``build/``, against the record in that commit's ``runs/signoff.csv``
+(run 037), and its views with ``make handoff`` after it.
+
 Release 1.1
 -----------
 

@@ -122,3 +122,30 @@ gives the slew that the extracted net gives it. The partitions' clock pins chang
 
 The top's worst pessimism is ``scan_in[2]`` (15.25 ps setup, 19.62 ps hold at SS), whose pin has
 121 um of wire before its first buffer, the lumped-capacitance case of the feedthrough again.
+
+On run 040's layouts, with the trunk's first stage at the ``clk`` pin (commit 956e3a0), every level
+passes (``make correlate-base``, 31 min with the top's views, at four sessions side by side). Worst over
+corners and modes, model slack less flat slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - optimism, setup / hold (ps)
+     - pessimism, setup / hold (ps)
+     - worst pessimism by group (ps)
+   * - ``vmac_lane``
+     - 0.65 / 1.12
+     - 18.20 / 33.62
+     - ft 33.62, lane buses (``rd_*``) 0.90, scan 0.62, other 0.18, smp, cof and bc under 0.01
+   * - ``vmac_readout``
+     - 0.60 / 0.99
+     - 0.76 / 4.98
+     - lane buses 4.98, res 0.76, other 0.56, scan 0.13
+   * - ``vmac``
+     - 1.42 / 1.39
+     - 15.06 / 14.63
+     - scan 15.06, reg 1.00, res 0.29, smp, cof and cmd none
+
+1,348 port checks lie more than 10 ps on the pessimistic side: the lane's 670 feedthrough input and
+output checks, and 8 of the top's ``scan_in[2]``, both long wires behind a lumped pin as above.

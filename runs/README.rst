@@ -427,3 +427,33 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - 0
      - 70,711 die (strip)
+   * - 038
+     - vmac_lane, vmac_readout, vmac
+     - timing views by the project's own writer, on run 037's layouts; what ``write_timing_model`` leaves
+       out
+     - 
+     - 
+     - ``smp_data[8]`` hold arc at FF 70.7 ps (1.1) against 81.4 ps with the derates
+     - 
+     - 
+     - 
+   * - 039
+     - vmac_lane, vmac_readout, vmac
+     - correlation of the views with flat timing on run 037's layouts: the 1.1 views fail (worst optimism
+       lane 19.44, readout 25.20, top 132.68 ps), the 1.2 partition views pass (1.19 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 040
+     - vmac, ECO revision
+     - the top on the corrected views and both ECOs, on run 037's partitions; ``[frozen]`` lists for the
+       closing run; flat timing at SS, TT and FF
+     - top +33.2 (flow); flat +25.14
+     - 0
+     - top +7.1 (flow); flat +5.58 / +5.58
+     - 0
+     - 0
+     - 70,711 die (strip); 131,402 placed cells
