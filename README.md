@@ -105,7 +105,7 @@ which give no figure by cause):
 | top M7 straps on the track grid | run 032 | none | none; the top's static drop 0.83% to 0.92% |
 | all, strip | runs 034, 037 | 142,579 to 131,279 (-11,300) | 151.6 to 150.8 mW |
 
-Closed: the specification and its reviews (rows R1 to R38), the reference model and test cases, the RTL
+Closed: the specification and its reviews (rows R1 to R44), the reference model and test cases, the RTL
 of every unit, the testbench with coverage and mutants, repeatable synthesis, the 6:1 outline, the top's
 clock by register groups and its power grid on the M7 track grid, sign-off of every level of both
 revisions of release 1.0 and of release 1.1 with the release bars (runs 025 and 037), and the
