@@ -212,6 +212,9 @@ the port budget's reference, which with the partitions as views is the mean of t
 only (Design review, R43); at FF every crossing lies within 1.9 ps. The flow's hold repair at the top
 works on the same views at FF, where they agree with flat timing.
 
+The ECO revision's correlation (``make correlate-eco``, 28 min) passes too: worst optimism top 1.27 /
+1.39 ps (setup / hold), lane 0.65 / 1.12 ps, readout 0.60 / 0.99 ps; worst pessimism top 15.10 / 15.45 ps
+(``scan_in[2]``), lane 18.20 / 33.62 ps (feedthrough), readout 0.76 / 4.98 ps.
+
 Open after this run: the closing run from an empty ``build/``; the partitions' and the lane ECO's
-sign-off on the rebuilt databases; the two ECO tops' full sign-off; ``make handoff`` of both revisions
-and the ECO revision's correlation.
+sign-off on rebuilt databases; the two ECO tops' full sign-off; ``make handoff`` of both revisions.

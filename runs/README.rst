@@ -450,7 +450,8 @@ estimates. Each run's record gives its commit, cause and fix.
    * - 040
      - vmac, ECO revision
      - the top on the corrected views and both ECOs, on run 037's partitions; ``[frozen]`` lists for the
-       closing run; flat timing at SS, TT and FF
+       closing run; flat timing at SS, TT and FF; correlation passes on both revisions (worst optimism
+       1.42 ps); the top's sign-off fails only electrical (tie nets, pending as 'tool:') and record
      - top +33.2 (flow); flat +25.14
      - 0
      - top +7.1 (flow); flat +5.58 / +5.58

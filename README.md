@@ -157,7 +157,7 @@ Each was seen to fail on a bad input. `make signoff` runs them on the final layo
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
 | `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
 | `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, both modes; since 1.2 setup and hold at SS, TT and FF, and every pin's slew off tie nets (run 040: pass on both revisions) | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | blanked samples +25.14 ps, +5.58 / +5.58 ps; with guard overflow +19.47 ps, +5.58 / +5.58 ps (setup; hold func / shift) |
-| `make correlate-base`, `make correlate-eco` | every port of every level's timing views against flat timing at SS, TT and FF, both modes; fails on more than 2 ps of optimism | - | the 1.1 views fail: worst optimism lane 19.44, readout 25.20, top 132.68 ps (run 039); the 1.2 views pass on run 040's base: 1.12, 0.99, 1.42 ps | ECO revision not run yet |
+| `make correlate-base`, `make correlate-eco` | every port of every level's timing views against flat timing at SS, TT and FF, both modes; fails on more than 2 ps of optimism | - | the 1.1 views fail: worst optimism lane 19.44, readout 25.20, top 132.68 ps (run 039); the 1.2 views pass on run 040's base: 1.12, 0.99, 1.42 ps | run 040: pass, worst optimism lane 1.12, readout 0.99, top 1.39 ps |
 | `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | pass: 1.23% after ECO 1, 1.24% after ECO 2 |
 | `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
 | `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) |
