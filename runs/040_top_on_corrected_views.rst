@@ -216,5 +216,9 @@ The ECO revision's correlation (``make correlate-eco``, 28 min) passes too: wors
 1.39 ps (setup / hold), lane 0.65 / 1.12 ps, readout 0.60 / 0.99 ps; worst pessimism top 15.10 / 15.45 ps
 (``scan_in[2]``), lane 18.20 / 33.62 ps (feedthrough), readout 0.76 / 4.98 ps.
 
+The two ECO tops' sign-off (``signoff run``, no ``--record``, with the pending row): SIGNOFF OPEN on
+both, 30 passed, open only ``electrical`` on the same tie nets. Blanked samples: setup +34.2 ps, hold
++7.1 ps, 8,542 cells, 150.85 mW; guard overflow: +32.7 / +7.4 ps, 8,617 cells, 150.98 mW; IR 0.92% on both.
+
 Open after this run: the closing run from an empty ``build/``; the partitions' and the lane ECO's
-sign-off on rebuilt databases; the two ECO tops' full sign-off; ``make handoff`` of both revisions.
+sign-off on rebuilt databases; ``make handoff`` of both revisions.

@@ -61,7 +61,7 @@ between are records, which no stage or run reads. It ran from 15:50 to 20:33 UTC
 |---|---|---|---|---|---|
 | `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | run 037's database, not run again |
 | `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF PASS, release (29 passed) | the base's readout | run 037's database, not run again |
-| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF FAIL (28 passed; electrical on tie nets, in pending as 'tool:'; record, to be written again); ECO tops: frozen and size pass, the rest not run |
+| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF FAIL (28 passed; electrical on tie nets, in pending as 'tool:'; record, to be written again); ECO tops: SIGNOFF OPEN (30 passed, electrical open on the tie nets) |
 
 | target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) | 1.2 base and ECO revision (run 040, not the closing run) |
 |---|---|---|---|---|---|---|
