@@ -562,7 +562,10 @@ gets a hold arc of 70.7 ps from it, where the lane with its derates needs
 in the strip (4 and 18 ps).
 
 - The writer loads one corner (its Liberty, the level's netlist and
-  extraction, the mode's constraints with their derates) and sets every
+  extraction, the mode's constraints with their derates), each corner and
+  mode in a session of its own: with several corners loaded, OpenSTA can
+  give the fast view the slow corner's delays and hide hold misses at the
+  level above. It sets every
   port's delay to 0 against its clock, with no clock uncertainty. At each
   point of the tables it reads every port's setup and hold slack.
 - A setup constraint is the period less the setup slack (late data, early
