@@ -411,8 +411,11 @@ level's views in a wrapper that holds the model alone, with the level's own
 clocks, port budgets, drivers and loads, and the same ports on the flat
 layout, at SS, TT and FF in both modes, for setup and hold. They fail where a
 view's slack lies more than 2 ps above flat timing's (Runs, run 039). The
-figures below are the worst over corners and modes of run 040's layouts,
-model slack less flat slack.
+figures below are the worst over corners and modes of the base in run 041,
+the closing run of release 1.2, model slack less flat slack (run 040's
+layouts, which are byte-equal, gave the same). The ECO revision's top reads
+1.27 / 1.39 ps of optimism and 15.10 / 15.45 ps of pessimism; its lane and
+readout give the same figures as the base's.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,10 @@ Release 1.2
 
 Release 1.2 makes every timing view of the strip carry the sign-off conditions, checks each view against
 flat timing, and closes the top on the corrected views. The RTL, the function, the partitions' layouts,
-the two ECOs and every sign-off bar are those of release 1.1. It is not signed off yet: its closing run
-has not run.
+the two ECOs and every sign-off bar are those of release 1.1. Its closing run, run 041, gave SIGNOFF
+PASS with the release bars on both partitions and on the ECO revision's lane; the top of each revision
+fails the release bars only on the pending tie-net slew row (Pending rows), so release 1.2 is not
+signed off at the top, and release 1.1 stays the signed-off release.
 
 What changed
 ~~~~~~~~~~~~
@@ -26,6 +28,82 @@ What changed
 - ``make correlate-base`` and ``make correlate-eco`` compare every port of every view with flat timing
   and fail on more than 2 ps of optimism (run 039). Flat timing judges setup and hold at SS, TT and FF.
 - ``make handoff`` writes the 1.2 views of both revisions (Clevedon-VMAC integration, Timing views).
+
+Commit and run
+~~~~~~~~~~~~~~
+
+The closing run, run 041, was ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`` from a
+clean clone of commit c746192 with an empty ``build/``, in one invocation, from 02:59 to 08:56 UTC on
+2026-12-27; the checkout was not moved. ``make handoff`` then ran in the same checkout. The ECO
+configurations' ``[frozen]`` except lists came from run 040, a build of the same inputs, before it.
+
+Sign-off with the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every configuration was first run with ``--record``, which wrote ``runs/signoff.csv`` again, then
+with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - level
+     - verdict (``--record``; ``--release``)
+     - setup SS / hold FF (ps)
+   * - base
+     - vmac_lane
+     - SIGNOFF PASS (28 passed); SIGNOFF PASS (29 passed)
+     - +24.8 / +5.9
+   * - base
+     - vmac_readout
+     - SIGNOFF PASS (28 passed); SIGNOFF PASS (29 passed)
+     - +44.5 / +5.6
+   * - base
+     - vmac
+     - SIGNOFF OPEN (28 passed, ``electrical`` open); SIGNOFF FAIL (29 passed, ``electrical``)
+     - +34.2 / +7.1
+   * - ECO revision
+     - vmac_lane
+     - SIGNOFF PASS (29 passed); SIGNOFF PASS (30 passed)
+     - +19.5 / +5.9
+   * - ECO revision
+     - vmac_readout
+     - the base's readout and its run
+     - +44.5 / +5.6
+   * - blanked samples (ECO 1)
+     - vmac
+     - SIGNOFF OPEN (29 passed, ``electrical`` open); SIGNOFF FAIL (30 passed, ``electrical``)
+     - +34.2 / +7.1
+   * - ECO revision (ECO 1 and ECO 2)
+     - vmac
+     - SIGNOFF OPEN (29 passed, ``electrical`` open); SIGNOFF FAIL (30 passed, ``electrical``)
+     - +32.7 / +7.4
+
+Each ECO kept its start's netlist, clock trees and placement with the added cells listed under
+``[frozen]``: blanked samples added 48 cells to the top, guard overflow 27 to the lane and 96 to
+the top, and none moved a start cell.
+
+Checks of the project's own, run by the same ``make signoff``: flat timing at SS, TT and FF in both
+modes (base setup +25.14 ps, hold +5.58 / +5.58 ps at FF; ECO revision +19.47 ps, +5.58 / +5.58 ps; no
+slew miss off tie nets), the correlation of every level's views with flat timing (worst optimism 1.42 ps
+on the base, 1.39 ps on the ECO revision, against 2 ps), scan shift through every chain, the four-state
+reset simulation, the IR sums (1.23% on the base) and the floorplan and top checks: all pass (Runs, run
+041).
+
+Pending rows
+~~~~~~~~~~~~
+
+``signoff/pending`` holds one row, ``vmac:electrical:slew/*``, a 'tool:' row: 110 partition pins over
+their slew limit at SS, 32 at TT and at FF, all on the tie nets of the far lanes' unused feedthrough
+inputs, whose tie cells the kit's Liberty gives no arc. Flat timing's slew check stands in and finds no
+pin over its limit off a tie net. The release bars allow nothing open, so each top fails them on this
+row alone.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` in run 041's checkout wrote the views of both 1.2 revisions into ``build/handoff``
+(Clevedon-VMAC integration, Timing views); they are built, not committed.
 
 Rebuilding release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~

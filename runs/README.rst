@@ -458,3 +458,15 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - 0
      - 70,711 die (strip); 131,402 placed cells
+   * - 041
+     - all levels, base and ECO revision
+     - ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout of c746192, release 1.2:
+       SIGNOFF PASS with the release bars on both partitions and the ECO lane; each top OPEN with
+       ``--record`` and FAIL with ``--release`` on the pending tie-net slew row only; every own check and
+       the correlation pass; ``make handoff``
+     - lane +24.8, readout +44.5, top +34.2; flat +25.14
+     - 0
+     - lane +5.9, readout +5.6, top +7.1; flat +5.58 / +5.58
+     - 0
+     - 0
+     - 70,711 die (strip); 131,402 placed cells

@@ -9,7 +9,7 @@ corner (0.63 V, 100 C), as a strip of four lane partitions and a readout partiti
 13 SRAMs. It ships in two revisions: the base, and the ECO revision, which adds the specification's two
 late changes (blanked samples, guard overflow) as ECOs on the routed base.
 
-![Final top level of release 1.1, run 037](runs/vmac_final_1_1.png)
+![Final top level of release 1.2, run 041](runs/vmac_final_1_2.png)
 
 The documents are in `doc/`: the specification (Clevedon-VMAC design plan: structure, pipeline,
 floorplan, clocking; Clevedon-VMAC interface: ports, commands, registers, resets), the review of the plan
@@ -18,12 +18,15 @@ floorplan, clocking; Clevedon-VMAC interface: ports, commands, registers, resets
 
 ## Status
 
-Release 1.2 makes every timing view carry the sign-off conditions and checks each against flat timing;
-it is not signed off yet. Its closing run, one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from
-a clean checkout, has not run. The 1.2 figures below come from run 040, a build of the closing commit's
-inputs on run 037's partitions, whose inputs differ from 1.2's only in lines that apply to the top, and
-whose ECO reports gave the `[frozen]` lists that the closing run will check (Runs, run 040). Release 1.1
-stays the signed-off release.
+Release 1.2 makes every timing view carry the sign-off conditions and checks each against flat timing.
+Its closing run, run 041, was one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a clean
+clone of commit c746192 with `build/` a link to an empty folder (Runs, run 041). It gave SIGNOFF PASS
+with the release bars on `vmac_lane`, `vmac_readout` and the ECO revision's lane. The top of each
+revision (`vmac`, and `vmac` after each ECO) passes every check but `electrical`, whose only misses are
+the pending tie-net slew row below: SIGNOFF OPEN with `--record`, SIGNOFF FAIL with `--release`, which
+allows nothing open. So release 1.2 is not signed off at the top, and release 1.1 stays the signed-off
+release. Every check of our own passed on both revisions, the correlation included, and `make handoff`
+wrote the views of both revisions.
 
 Release 1.2 writes the timing views with the project's own writer on OpenSTA: a late and an early view
 per corner and mode, whose checks and delays carry the 5% derates and the SRAMs' 10% in the sense of
@@ -57,32 +60,32 @@ began, the checkout was moved on to commit 7fa43cb, whose two top ECO configurat
 `[frozen]` except lists that `make eco-frozen` wrote from this base's ECO reports; the other commits
 between are records, which no stage or run reads. It ran from 15:50 to 20:33 UTC on 2026-12-26.
 
-| level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) | 1.2, run 040 (not the closing run) |
+| level | 1.0 base (run 025) | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) | 1.2 base and ECO revision (run 041) |
 |---|---|---|---|---|---|
-| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | run 037's database, not run again |
-| `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF PASS, release (29 passed) | the base's readout | run 037's database, not run again |
-| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF FAIL (28 passed; electrical on tie nets, in pending as 'tool:'; record, to be written again); ECO tops: SIGNOFF OPEN (30 passed, electrical open on the tie nets) |
+| `vmac_lane` | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF PASS, release (29 passed) | SIGNOFF PASS, release (30 passed) | SIGNOFF PASS, release (29 passed); ECO lane: SIGNOFF PASS, release (30 passed) |
+| `vmac_readout` | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF PASS, release (29 passed) | the base's readout | SIGNOFF PASS, release (29 passed); the base's readout in the ECO revision |
+| `vmac` | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF PASS, release (30 passed) | ECO 1: SIGNOFF PASS, release (31 passed); ECO 2: SIGNOFF PASS, release (31 passed) | SIGNOFF OPEN with `--record` (28 passed), SIGNOFF FAIL with `--release` (29 passed): only `electrical`, the pending tie-net row ('tool:'); ECO tops the same: blanked samples OPEN (29 passed) / FAIL (30 passed), with guard overflow OPEN (29 passed) / FAIL (30 passed) |
 
-| target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) | 1.2 base and ECO revision (run 040, not the closing run) |
+| target (specification) | limit | 1.0 base | 1.0 ECO revision | 1.1 base (run 037) | 1.1 ECO revision (run 037) | 1.2 base and ECO revision (run 041) |
 |---|---|---|---|---|---|---|
-| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +24.8 ps, readout +44.5 ps, top +55.7 ps; flat +25.14 ps | lane +19.5 ps, top +43.6 / +42.9 ps; flat +25.14 / +19.47 ps | top +34.2 ps (sign-off); flat +25.14 ps, ECO revision +19.47 ps |
-| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +5.9 ps, readout +5.6 ps, top +9.9 ps; flat +5.58 / +5.58 ps (func / shift) | lane +5.9 ps, top +9.9 / +9.5 ps; flat +5.58 / +5.58 and +5.58 / +5.58 ps | top +7.1 ps; flat +5.58 / +5.58 ps, ECO revision +5.58 / +5.58 ps (func / shift) |
-| throughput | 4 complex MACs per cycle | 4.0 (bench run `workload`) | 4.0, and 4.0 with blanked beats | 4.0 | 4.0, and 4.0 with blanked beats | 4.0 |
+| core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +20.1 ps, readout +30.0 ps, top +31.4 ps; flat +24.38 ps | lane +19.5 ps, top +31.2 / +31.7 ps; flat +24.38 / +19.54 ps | lane +24.8 ps, readout +44.5 ps, top +55.7 ps; flat +25.14 ps | lane +19.5 ps, top +43.6 / +42.9 ps; flat +25.14 / +19.47 ps | lane +24.8 ps, readout +44.5 ps, top +34.2 ps; flat +25.14 ps. ECO revision: lane +19.5 ps, top +34.2 / +32.7 ps; flat +25.14 / +19.47 ps |
+| hold at FF, sign-off | 8 ps uncertainty | lane +6.6 ps, readout +5.6 ps, top +6.1 ps; flat +5.05 / +2.05 ps (func / shift) | lane +6.6 ps, top +8.6 / +6.6 ps; flat +5.23 / +1.77 and +5.15 / +1.86 ps | lane +5.9 ps, readout +5.6 ps, top +9.9 ps; flat +5.58 / +5.58 ps (func / shift) | lane +5.9 ps, top +9.9 / +9.5 ps; flat +5.58 / +5.58 and +5.58 / +5.58 ps | lane +5.9 ps, readout +5.6 ps, top +7.1 ps; flat +5.58 / +5.58 ps (func / shift). ECO revision: lane +5.9 ps, top +7.1 / +7.4 ps; flat +5.58 / +5.58 ps after each step |
+| throughput | 4 complex MACs per cycle | 4.0 (bench run `workload`) | 4.0, and 4.0 with blanked beats | 4.0 | 4.0, and 4.0 with blanked beats | 4.0, and 4.0 with blanked beats |
 | readout rate / latency | 1 result per cycle / at most 20 cycles | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 | 1.0 / 18 |
-| logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,702 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) | 23,060 / 18,375 / 6,732 |
-| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,704 / 20,092 / 8,371 | 25,731 / 20,092 / 8,419 (ECO 1), 8,487 (ECO 2) | 25,704 / 20,092 / 8,494; tops 8,542 (ECO 1), 8,617 (ECO 2) |
-| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 131,279 (721 under the recovery target) | 131,327 after ECO 1, 131,503 after ECO 2 | 131,402; ECO revision 131,633 |
+| logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,702 | 23,060 / 18,375 / 6,732 | 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) | 23,060 / 18,375 / 6,732; ECO revision 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) |
+| placed cells, lane / readout / top | (strip about 120,000) | 28,282 / 20,984 / 8,467 | 28,310 / 20,984 / 8,582 | 25,704 / 20,092 / 8,371 | 25,731 / 20,092 / 8,419 (ECO 1), 8,487 (ECO 2) | 25,704 / 20,092 / 8,494; ECO revision 25,731 / 20,092 / 8,542 (ECO 1), 8,617 (ECO 2) |
+| placed cells, whole strip | about 120,000 (recovery target 132,000) | 142,579 from 117,347 logic cells | 142,806 from 117,489 | 131,279 (721 under the recovery target) | 131,327 after ECO 1, 131,503 after ECO 2 | 131,402 (598 under the recovery target); ECO revision 131,633 |
 | SLVT share of placed cells, lane / readout / top | at most 32% | 6.0% / 4.0% / 6.4% | not counted | 6.4% / 4.2% / 6.3% | 6.4% / 4.2% / 6.3% (ECO 1), 6.2% (ECO 2) | 6.4% / 4.2% / 6.0% |
-| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | lane 0.32%, top 0.92%; sum 1.23% (ECO 1), 1.24% (ECO 2) | top 0.92%; partitions as run 037; sum not run |
-| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | strip 150.8 mW (ECO 1), 151.0 mW (ECO 2); lane 32.6 mW | strip 150.83 mW |
+| static IR drop | 2.5% in all (0.5% per partition, 2.0% top) | lane 0.32%, readout 0.28%, top 0.83%; sum 1.15% | sum 1.15% | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23% | lane 0.32%, top 0.92%; sum 1.23% (ECO 1), 1.24% (ECO 2) | lane 0.32%, readout 0.28%, top 0.92%; sum 1.23%; ECO revision 1.23% after ECO 1, 1.24% after ECO 2 |
+| power at TT, workload | none stated | strip 151.6 mW; lane 32.7 mW, readout 16.6 mW | strip 151.7 mW | strip 150.8 mW; lane 32.6 mW, readout 16.5 mW | strip 150.8 mW (ECO 1), 151.0 mW (ECO 2); lane 32.6 mW | strip 150.83 mW; lane 32.56 mW, readout 16.51 mW; ECO revision strip 150.85 mW after ECO 1, 150.98 mW after ECO 2; lane 32.58 mW |
 | SRAMs | 13 | 13 | 13 | 13 | 13 | 13 |
 | starting utilization, lane / readout | 45% / 48% | 45.0% / 48.0% | unchanged | 45.0% / 48.0% | unchanged | unchanged |
 | outline | strip of about 6:1 | 648.864 x 108.976 um (5.95:1); lanes 130.464 x 92.88 um, readout 70.416 x 92.88 um | unchanged | unchanged | unchanged | unchanged |
 | channels between partitions | at most 12 um | 10.032 to 10.056 um | unchanged | unchanged | unchanged | unchanged |
 | routing layers | partitions M1 to M6, top M1 to M7 | partitions M2 to M6, supply pins on M6; top M2 to M7, supply pins on M9 | unchanged | unchanged | unchanged | unchanged |
 | coverage | 90% lines and branches | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% after each step | top 96.7% and 90% |
-| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO 1: top 48 added, 0 moved; ECO 2: lane 27 / 0, top 88 / 0 | ECO 1: top 49 added, 0 moved; ECO 2: lane as run 037, top 80 added, 0 moved |
+| mutants | 85% of 30, 70% of 20 in control | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90% | lane 100% and 90%, top 96.7% and 90% after each step | lane 100% and 90%, readout 100% and 95%, top 96.7% and 90%; ECO revision lane 100% and 90%, top 96.7% and 90% after ECO 1, 96.7% and 90% after ECO 2 |
+| ECO size, per partition master and top | at most 300 cells added, 1,000 moved | - | ECO 1: top 47 added, 0 moved; ECO 2: lane 28 / 0, top 88 / 0 | - | ECO 1: top 48 added, 0 moved; ECO 2: lane 27 / 0, top 88 / 0 | ECO 1: top 48 added, 0 moved; ECO 2: lane 27 / 0, top 96 / 0 (21 start cells removed) |
 
 The RTL is frozen at commit 179cdb1 (Clevedon-VMAC design plan, RTL freeze). The outlines come from the
 frozen RTL's netlist at the starting utilizations (run 015). Synthesis repeats exactly (run 014), and the
@@ -113,11 +116,15 @@ integration note. The hand-off views of both 1.1 revisions were written by `make
 checkout.
 
 Open, in `signoff/pending`: sign-off's slew check at the top (both revisions) fails on the tie nets of
-the far lanes' unused feedthrough inputs, 402 partition pins, worst 5.05 ns against 0.215 ns at SS in
-run 040. The kit's Liberty makes a tie cell an open-source driver with no timing arc, and the timer gives
-its net a slew that grows with the load, on a net that never switches; a tie for each run of 16 pins
-and a buffer behind a tie both stayed over the limit (run 040). The row starts with 'tool:', and flat timing's slew check, which
-finds no pin over its limit off a tie net, stands in. The closing run of release 1.2 has not run.
+the far lanes' unused feedthrough inputs: 110 partition pins over their limit at SS and 32 at TT and at
+FF, worst 5.05 ns against 0.215 ns at SS (run 041). The kit's Liberty makes a tie cell an open-source
+driver with no timing arc, and the timer gives its net a slew that grows with the load, on a net that
+never switches; a tie for each run of 16 pins and a buffer behind a tie both stayed over the limit (run
+040), and signoff 1.6d gave the same misses when tried again before run 041. The row starts with
+'tool:', and flat timing's slew check, which finds no pin over its limit off a tie net in either
+revision at any corner (run 041), stands in. With the row open, each revision's top is SIGNOFF OPEN
+with `--record` and SIGNOFF FAIL with `--release`, so `make signoff SIGNOFF_RELEASE=1` ends with an
+error; release 1.2 is signed off at the partitions only.
 
 Weaknesses that fail no check:
 
@@ -142,8 +149,8 @@ Weaknesses that fail no check:
 The partitions' electrical round (`flow/electrical.tcl`) repeats about 40 lines of the top's
 (`flow/top_eco.tcl`: extraction of a copy, the record of masters, the reroute of changed nets). Sharing
 one procedure would change the partitions' routing stage, and whether their databases then come out
-equal to run 037's was not checked in release 1.2, whose partitions were taken from run 037 (run 040);
-they stay apart and listed.
+equal to run 037's was not checked in release 1.2 (run 041 built the partitions byte-equal to run
+037's with the two copies as they are); they stay apart and listed.
 
 Release 1.0 is commit 6638c02. It rebuilds with `git checkout 6638c02` and `make signoff
 SIGNOFF_RELEASE=1` from an empty `build/`, against the record in that commit's `runs/signoff.csv`.
@@ -152,18 +159,18 @@ SIGNOFF_RELEASE=1` from an empty `build/`, against the record in that commit's `
 
 Each was seen to fail on a bad input. `make signoff` runs them on the final layouts of both revisions.
 
-| target | checks | 1.0 (run 025) | 1.1 base (run 037) | 1.1 ECO revision (run 037) |
-|---|---|---|---|---|
-| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
-| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
-| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, both modes; since 1.2 setup and hold at SS, TT and FF, and every pin's slew off tie nets (run 040: pass on both revisions) | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | blanked samples +25.14 ps, +5.58 / +5.58 ps; with guard overflow +19.47 ps, +5.58 / +5.58 ps (setup; hold func / shift) |
-| `make correlate-base`, `make correlate-eco` | every port of every level's timing views against flat timing at SS, TT and FF, both modes; fails on more than 2 ps of optimism | - | the 1.1 views fail: worst optimism lane 19.44, readout 25.20, top 132.68 ps (run 039); the 1.2 views pass on run 040's base: 1.12, 0.99, 1.42 ps | run 040: pass, worst optimism lane 1.12, readout 0.99, top 1.39 ps |
-| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | pass: 1.23% after ECO 1, 1.24% after ECO 2 |
-| `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
-| `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) |
-| `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | runs 034, 037 | run 037 |
-| `make hop-loss-<level>` | hold slack of every SI pin at global route and after extraction, and the loss | run 026 | runs 028, 030 | - |
-| `make congestion-picture-<level>` | the congestion map of a partition's global route | - | run 028 | - |
+| target | checks | 1.0 (run 025) | 1.1 base (run 037) | 1.1 ECO revision (run 037) | 1.2 base (run 041) | 1.2 ECO revision (run 041) |
+|---|---|---|---|---|---|---|
+| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
+| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
+| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, both modes; since 1.2 setup and hold at SS, TT and FF, and every pin's slew off tie nets | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | blanked samples +25.14 ps, +5.58 / +5.58 ps; with guard overflow +19.47 ps, +5.58 / +5.58 ps (setup; hold func / shift) | setup +25.14 ps (SS); hold +5.58 / +5.58 ps (FF), +12.96 / +12.96 ps (TT); no slew miss off tie nets | blanked samples +25.14 ps; with guard overflow +19.47 ps; hold as the base after each step; no slew miss off tie nets |
+| `make correlate-base`, `make correlate-eco` | every port of every level's timing views against flat timing at SS, TT and FF, both modes; fails on more than 2 ps of optimism | - | the 1.1 views fail: worst optimism lane 19.44, readout 25.20, top 132.68 ps (run 039) | - | pass: worst optimism lane 1.12, readout 0.99, top 1.42 ps | pass: worst optimism lane 1.12, readout 0.99, top 1.39 ps |
+| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | pass: 1.23% after ECO 1, 1.24% after ECO 2 | pass: 0.92% + 0.32% = 1.23% | 1.23% after ECO 1, 1.24% after ECO 2 |
+| `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) | pass, both partitions | not run (the ECOs keep the floorplan) |
+| `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) | pass | not run (the ECOs keep the floorplan) |
+| `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | runs 034, 037 | run 037 | not run | not run |
+| `make hop-loss-<level>` | hold slack of every SI pin at global route and after extraction, and the loss | run 026 | runs 028, 030 | - | - | - |
+| `make congestion-picture-<level>` | the congestion map of a partition's global route | - | run 028 | - | - | - |
 
 ## Test command
 
@@ -182,7 +189,7 @@ own beside them. `SIGNOFF_RELEASE=1` applies the release bars (a configuration w
 `runs/signoff.csv` is first run once with `--record`), `SIGNOFF_RERECORD=1` records every configuration
 before its release run, for a build whose figures replace the record, and `SIGNOFF_RECORD=1` writes the
 figures without the release bars. `SIGNOFF_BASE_RUNS=0` leaves the base's runs out. On 8 threads a level
-it takes about four hours (run 037). Other targets: `make synth`, `make place`, `make route`
+it takes about six hours (run 041: 02:59 to 08:56 UTC). Other targets: `make synth`, `make place`, `make route`
 (partitions to GDS and views), `make final-vmac` (the top to GDS), `make eco` (both ECO revisions), `make
 eco-frozen` (the ECO configurations' `[frozen]` except lists, from the ECO reports of a build), `make
 check-top`, `make flat-timing`, `make ir-sum`, and `make handoff` (GDS, LEF, Liberty at SS, TT and FF,
