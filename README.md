@@ -42,7 +42,7 @@ revisions by run 037: one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` fr
 with `build/` a link to an empty folder, which gave SIGNOFF PASS with the release bars on `vmac_lane`,
 `vmac_readout` and `vmac`, after `--record` runs of the same build, and SIGNOFF PASS with the release
 bars on every configuration of the ECO revision (blanked samples on the top, guard overflow on the
-lane and the top). Every check of our own passed, and `signoff/pending` is empty.
+lane and the top). Every check of our own passed, and `signoff/pending` was then empty.
 
 Release 1.1 recovers area and power of the release 1.0 strip at their causes: scan chains stitched by
 clock gate, a hold margin of their own for scan hops, minimum input budgets on the readout's lane buses,
