@@ -253,16 +253,20 @@ heading $report "reference"
 report_worst_slack -$other -digits 2 >> $report
 
 # SLEW
-# Every pin within its Liberty limit, flat. Nets of tie cells are left out and counted: a tie is an
-# open-source driver with no arc in the kit's Liberty, and the timer gives its net a slew that grows with
-# the load, on a net that never switches (signoff/pending).
+# Every pin within its Liberty limit, flat, tie nets included: a tie stands beside its pins, and a tie net
+# that misses has wire between them. Misses on tie nets are also counted apart, so that such a net is named.
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 2
 set slew_report [sta::redirect_string_end]
 set slew_misses {}
-set tie_pins 0
+set tie_misses 0
 foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} continue
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+    if {[string match "*VIOLATED*" $line]} {
+      fail "unparsed slew line at $corner in $mode: $line"
+    }
+    continue
+  }
   set driver ""
   foreach object [get_pins -quiet $pin] {
     set edges [[lindex [$object vertices] 0] in_edge_iterator]
@@ -274,20 +278,20 @@ foreach line [split $slew_report "\n"] {
     }
     $edges finish
   }
-  if {$driver ne "" && [$driver instance] ne "NULL" && [string match TIE* [[[$driver instance] cell] name]]} {
-    incr tie_pins
-    continue
-  }
-  lappend slew_misses "$pin $slew ps (at most $limit)"
+  set on_tie [expr {$driver ne "" && [$driver instance] ne "NULL"
+                    && [string match TIE* [[[$driver instance] cell] name]]}]
+  incr tie_misses $on_tie
+  lappend slew_misses "$pin $slew ps (at most $limit)[expr {$on_tie ? ", tie net" : ""}]"
 }
 set stream [open $report a]
-puts $stream "\n### SLEW\npins over their limit off tie nets: [llength $slew_misses]; on tie nets: $tie_pins"
+puts $stream "\n### SLEW\npins over their limit: [llength $slew_misses], of them on tie nets: $tie_misses"
 foreach miss [lrange $slew_misses 0 19] {
   puts $stream $miss
 }
 close $stream
 if {[llength $slew_misses]} {
-  fail "[llength $slew_misses] pins over their slew limit at $corner in $mode, the worst [lindex $slew_misses 0]"
+  fail "[llength $slew_misses] pins over their slew limit at $corner in $mode ($tie_misses on tie nets),\
+    the worst [lindex $slew_misses 0]"
 }
 
 # PARSE
