@@ -4,6 +4,8 @@ BUILD_DIR = build
 PYTHON ?= python3
 THREADS ?= 8
 LEVELS = vmac_lane vmac_readout vmac
+# Python leaves no byte-code caches in the checkout: a run writes only under build/ and its records.
+export PYTHONDONTWRITEBYTECODE = 1
 
 all: synth
 

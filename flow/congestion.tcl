@@ -8,7 +8,8 @@ load_design $::env(IN_ODB)
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M6 0.10
-global_route -congestion_iterations 50 -allow_congestion -verbose
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file [congestion_report [file rootname $::env(PICTURE)].rpt]
 
 # CONGESTION PICTURE
 # The heat map is filled only in a session with the GUI (openroad -gui).

@@ -112,7 +112,7 @@ set_global_routing_layer_adjustment M4-$top_layer 0.10
 
 # NETLIST AND PLACEMENT
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion.rpt]
 source $::env(ECO_PATCH)
 
 # PORT BUFFERS
@@ -296,7 +296,7 @@ dict for {name _} $touched {
   incr rerouted
 }
 puts $report "nets rerouted $rerouted"
-global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+global_route -end_incremental -congestion_report_file [congestion_report $prefix.congestion.rpt]
 
 # The router can stop on a pin of an untouched cell beside the new ones that has lost its access point
 # (DRT-1231). That cell's nets are taken off as well and the route is run again.

@@ -88,7 +88,8 @@ proc electrical_round {round} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  global_route -start_incremental
+  global_route -start_incremental \
+    -congestion_report_file [congestion_report $prefix.congestion_electrical_$round.rpt]
   set split {}
   foreach pair [clock_leaf_nets] {
     lassign $pair net worst
@@ -111,7 +112,8 @@ proc electrical_round {round} {
   }
   puts "round $round: clock leaves split [llength $split], cells added or resized [llength $changed]"
   if {![llength $changed]} {
-    global_route -end_incremental
+    global_route -end_incremental \
+      -congestion_report_file [congestion_report $prefix.congestion_electrical_$round.rpt]
     return 0
   }
   detailed_placement
@@ -134,7 +136,8 @@ proc electrical_round {round} {
     }
   }
   puts "round $round: nets routed again: [dict size $nets]"
-  global_route -end_incremental -congestion_report_file $prefix.congestion_electrical_$round.rpt
+  global_route -end_incremental \
+    -congestion_report_file [congestion_report $prefix.congestion_electrical_$round.rpt]
   detailed_route \
     -output_drc $prefix.electrical_drc_$round.rpt \
     -verbose 1

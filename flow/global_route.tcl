@@ -17,7 +17,8 @@ set_global_routing_layer_adjustment M4-M6 0.10
 
 # GLOBAL ROUTE
 set prefix $out_dir/5_1_grt
-global_route -congestion_iterations 50 -congestion_report_file $prefix.congestion.rpt -verbose
+global_route -congestion_iterations 50 \
+  -congestion_report_file [congestion_report $prefix.congestion.rpt] -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
@@ -25,9 +26,9 @@ estimate_parasitics -global_routing
 # routed again. Detailed routes come out longer than the global ones, so the repair keeps a tenth of the
 # slew and capacitance limits back (the first routed lane had three pins 4% over the slew limit at SS, run 010).
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion_repair.rpt]
 detailed_placement
-global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt
+global_route -end_incremental -congestion_report_file [congestion_report $prefix.congestion_repair.rpt]
 estimate_parasitics -global_routing
 
 # The kit's delay cells serve hold repair, as after the tree. Setup keeps the tree stage's 20 ps margin:
@@ -36,9 +37,9 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 20
 repair_hold -max_buffer_percent 40
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion_timing.rpt]
 detailed_placement
-global_route -end_incremental -congestion_report_file $prefix.congestion_timing.rpt
+global_route -end_incremental -congestion_report_file [congestion_report $prefix.congestion_timing.rpt]
 estimate_parasitics -global_routing
 
 # ANTENNAS

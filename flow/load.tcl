@@ -51,3 +51,14 @@ proc load_design {odb} {
   source $::platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L ICG* DFFASRHQNx1_ASAP7_75t_L}
 }
+
+# GLOBAL ROUTE REPORTS
+# The global router keeps the congestion report's file name as a pointer into the string that
+# global_route was given, and writes the report there whenever a later route of the session ends with
+# overflow. The string dies with the call, so a later call that names no file wrote under freed memory:
+# a report with a garbled name in the working folder. Every call names its file through this proc, whose
+# array keeps each name alive for the session.
+proc congestion_report {path} {
+  set ::congestion_reports($path) $path
+  return $::congestion_reports($path)
+}

@@ -5,7 +5,9 @@
 # every level of each revision, with the sums of the static IR drops; and beside them the project's own
 # checks on the final layouts: flat timing of the whole hierarchy at SS, TT and FF in both modes, the
 # correlation of every level's timing views with flat timing, the scan shift simulation of every chain, the
-# four-state reset simulation, and, for the base, the floorplan and layout targets of every level. It keeps going past a failure (make -k) and fails if any step failed.
+# four-state reset simulation, and, for the base, the floorplan and layout targets of every level. It
+# keeps going past a failure (make -k) and fails if any step failed, or if the run left, changed or
+# removed a file in the checkout outside build/ other than its record.
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
@@ -125,11 +127,16 @@ signoff-owns: $(SIGNOFF_OWN:%=signoff-own-%) signoff-own-views signoff-eco-views
 	$(foreach name,$(ECO_NAMES),$(SIGNOFF_ECO_OWN:%=signoff-eco-%-$(name)))
 
 # The base first, two levels at a time; then the sign-off runs, one after another, beside the ECO builds
-# and the own checks.
+# and the own checks. Last, the checkout outside build/ must be as it was before, but for the record that
+# --record runs rewrite.
+SIGNOFF_RECORDS = runs/signoff.csv
 signoff:
 	@status=0; \
+	$(PYTHON) flow/checkout_files.py snapshot $(BUILD_DIR)/checkout.before || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_BUILD_JOBS) signoff-build || status=1; \
 	$(MAKE) -k -j 2 signoff-runs signoff-owns || status=1; \
+	$(PYTHON) flow/checkout_files.py compare $(BUILD_DIR)/checkout.before \
+	  $(SIGNOFF_RECORDS:%=--allow %) || status=1; \
 	exit $$status
 
 .PHONY: signoff signoff-build signoff-runs signoff-runs-base signoff-runs-eco signoff-owns signoff-own-views signoff-eco-views $(SIGNOFF_LEVELS:%=signoff-run-%) \

@@ -30,7 +30,7 @@ set_routing_layers -signal $routing_layers -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion.rpt]
 
 proc driver_arrival {name} {
   return [dict get [pin_clock_arrival clkbuf_partition_$name/Y] ss]
@@ -75,7 +75,7 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+global_route -end_incremental -congestion_report_file [congestion_report $prefix.congestion.rpt]
 
 # DETAILED ROUTE
 # Rerouting only the nets that changed left the router with over 250,000 markers against the old wires,
@@ -117,7 +117,8 @@ proc electrical_round {round} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  global_route -start_incremental
+  global_route -start_incremental \
+    -congestion_report_file [congestion_report $prefix.congestion_electrical_$round.rpt]
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 5
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -132,7 +133,8 @@ proc electrical_round {round} {
   }
   puts $report "round $round: cells added or resized after the reroute: [llength $changed]"
   if {![llength $changed]} {
-    global_route -end_incremental
+    global_route -end_incremental \
+      -congestion_report_file [congestion_report $prefix.congestion_electrical_$round.rpt]
     return 0
   }
   detailed_placement
@@ -152,7 +154,8 @@ proc electrical_round {round} {
     }
   }
   puts $report "round $round: nets routed again: [dict size $nets]"
-  global_route -end_incremental -congestion_report_file $prefix.congestion_electrical_$round.rpt
+  global_route -end_incremental \
+    -congestion_report_file [congestion_report $prefix.congestion_electrical_$round.rpt]
   detailed_route \
     -output_drc $prefix.electrical_drc_$round.rpt \
     -verbose 1

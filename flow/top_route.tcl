@@ -19,22 +19,23 @@ if {$step eq "global"} {
 
   # GLOBAL ROUTE
   set prefix $out_dir/5_1_grt
-  global_route -congestion_iterations 50 -congestion_report_file $prefix.congestion.rpt -verbose
+  global_route -congestion_iterations 50 \
+    -congestion_report_file [congestion_report $prefix.congestion.rpt] -verbose
   estimate_parasitics -global_routing
 
   # REPAIR ON ROUTED WIRES
   repair_design
-  global_route -start_incremental
+  global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion_repair.rpt]
   detailed_placement
-  global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file [congestion_report $prefix.congestion_repair.rpt]
   estimate_parasitics -global_routing
 
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-  global_route -start_incremental
+  global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion_timing.rpt]
   detailed_placement
-  global_route -end_incremental -congestion_report_file $prefix.congestion_timing.rpt
+  global_route -end_incremental -congestion_report_file [congestion_report $prefix.congestion_timing.rpt]
   estimate_parasitics -global_routing
 
   # ANTENNAS
