@@ -48,3 +48,16 @@ hop-loss-%:
 	{ tail -20 $(BUILD_DIR)/$*/$$stage.hop_slack.log; exit 1; }; done
 	@$(PYTHON) flow/hop_loss.py $(BUILD_DIR)/$*/5_1_grt.hop_slack.txt $(BUILD_DIR)/$*/6_final.hop_slack.txt
 
+
+# TIE SLEWS
+# The slew at SS of every partition pin on a tie net, worst and median by partition. TIE_DIR names another
+# folder with a final database and its extraction, such as an ECO revision's top.
+TIE_DIR ?= $(BUILD_DIR)/vmac
+tie-slews:
+	@LEVEL=vmac OUT_DIR=$(TIE_DIR) SDC=flow/sdc/vmac.sdc THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	IN_ODB=$(TIE_DIR)/6_final.odb SPEF=$(TIE_DIR)/6_final.spef OUT_FILE=$(TIE_DIR)/6_final.tie_slews.txt \
+	$(OPENROAD) -no_init -exit flow/tie_slews.tcl > $(TIE_DIR)/6_final.tie_slews.log 2>&1 || \
+	{ tail -20 $(TIE_DIR)/6_final.tie_slews.log; exit 1; }
+	@sed -n '1,/^u_lane3/p' $(TIE_DIR)/6_final.tie_slews.txt
+
+.PHONY: tie-slews

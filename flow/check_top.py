@@ -151,4 +151,100 @@ for supply in ("VDD", "VSS"):
         failures.append(f"{supply} pins on {' '.join(sorted(layers)) or 'no layer'}, plan M9")
 report("supply pins", failures, "VDD and VSS on M9")
 
+# BAYS
+# Rows of the top's own beside each far lane's outer edge, past the macro halo: the west bay beside
+# u_lane0 and the east bay beside u_lane3, where the ties of their unused feedthrough inputs stand. Each
+# row is a whole number of sites.
+core = block.getCoreArea()
+halo = units.dbu(settings["macro_halo"])
+rows = list(block.getRows())
+failures = []
+figures = []
+if partitions:
+    west_edge, east_edge = partitions[0].getBBox().xMin(), partitions[-1].getBBox().xMax()
+    for name, low, high in (("west", core.xMin(), west_edge - halo), ("east", east_edge + halo, core.xMax())):
+        bay_rows = [row for row in rows if low <= row.getBBox().xMin() and row.getBBox().xMax() <= high]
+        if not bay_rows:
+            failures.append(f"no rows in the {name} bay, {um(low)} to {um(high)} um")
+            continue
+        sites = {row.getSiteCount() for row in bay_rows}
+        wrong = [row.getName() for row in bay_rows
+                 if row.getBBox().xMax() - row.getBBox().xMin() != row.getSiteCount() * row.getSite().getWidth()]
+        failures += [f"row {name} is not a whole number of sites" for name in wrong[:5]]
+        span = max(row.getBBox().yMax() for row in bay_rows) - min(row.getBBox().yMin() for row in bay_rows)
+        width = west_edge - core.xMin() if name == "west" else core.xMax() - east_edge
+        figures.append(f"{name} bay {um(width)} um,"
+                       f" {len(bay_rows)} rows of {'/'.join(str(count) for count in sorted(sites))} sites over"
+                       f" {um(span)} um")
+report("bays", failures, "; ".join(figures))
+
+# TIES
+# Each tie of partition pins drives at most tie_fanout pins of one partition edge within tie_span um of
+# each other, is FIRM, stands beside them (its centre within the halo and 3 um beyond it of the edge and
+# within 3 um of their middle along it), and stands in no channel. Its routed wire is summed.
+fanout = int(settings["tie_fanout"])
+span_limit = units.dbu(settings["tie_span"])
+reach = units.dbu(3.0)
+failures = []
+tied_pins = 0
+tie_count = 0
+worst_wire = (0, "none")
+channels = [(west.getBBox().xMax(), east.getBBox().xMin()) for west, east in zip(partitions, partitions[1:])]
+partition_y = (min(p.getBBox().yMin() for p in partitions), max(p.getBBox().yMax() for p in partitions)) \
+    if partitions else (0, 0)
+
+
+def wire_length(net):
+    total = 0
+    for layer, shape in wire_shapes(net):
+        if not shape.isVia():
+            total += max(shape.getDX(), shape.getDY())
+    return total
+
+
+for inst in insts:
+    master = inst.getMaster()
+    if master.getType() not in ("CORE_TIEHIGH", "CORE_TIELOW") and not master.getName().startswith("TIE"):
+        continue
+    nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+    if not nets:
+        failures.append(f"tie {inst.getName()} drives nothing")
+        continue
+    loads = [iterm for iterm in nets[0].getITerms() if not iterm.isOutputSignal()]
+    pins = [iterm for iterm in loads if iterm.getInst().getMaster().isBlock()]
+    if not pins:
+        continue
+    tie_count += 1
+    tied_pins += len(pins)
+    label = f"tie {inst.getName()}"
+    owners = {iterm.getInst().getName() for iterm in loads}
+    if len(owners) > 1 or len(pins) != len(loads):
+        failures.append(f"{label} drives pins of {len(owners)} instances")
+        continue
+    if len(pins) > fanout:
+        failures.append(f"{label} drives {len(pins)} pins, at most {fanout}")
+    if inst.getPlacementStatus() != "FIRM":
+        failures.append(f"{label} is {inst.getPlacementStatus()}, not FIRM")
+    box = pins[0].getInst().getBBox()
+    cell = inst.getBBox()
+    cx, cy = (cell.xMin() + cell.xMax()) // 2, (cell.yMin() + cell.yMax()) // 2
+    places = [pin.getAvgXY()[1:] for pin in pins]
+    xs, ys = [x for x, _ in places], [y for _, y in places]
+    if max(xs) - min(xs) <= 1:                          # a side edge: the run lies along y
+        along, middle, outside = max(ys) - min(ys), (max(ys) + min(ys)) // 2, min(abs(cx - box.xMin()), abs(cx - box.xMax()))
+        offset = abs(cy - middle)
+    else:                                               # the south or north edge
+        along, middle, outside = max(xs) - min(xs), (max(xs) + min(xs)) // 2, min(abs(cy - box.yMin()), abs(cy - box.yMax()))
+        offset = abs(cx - middle)
+    if along > span_limit:
+        failures.append(f"{label}'s pins span {um(along)} um, at most {um(span_limit)}")
+    if outside > halo + reach or offset > reach:
+        failures.append(f"{label} stands {um(outside)} um from its edge and {um(offset)} um from its pins' middle")
+    if any(west < cx < east for west, east in channels) and partition_y[0] < cy < partition_y[1]:
+        failures.append(f"{label} stands in a channel at ({um(cx)} {um(cy)})")
+    length = wire_length(nets[0])
+    worst_wire = max(worst_wire, (length, inst.getName()))
+report("ties", failures, f"{tie_count} ties drive {tied_pins} partition pins, at most {fanout} each within"
+       f" {um(span_limit)} um; longest routed tie net {um(worst_wire[0])} um ({worst_wire[1]})")
+
 sys.exit(1 if checks.misses else 0)

@@ -33,8 +33,9 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 if {$level eq "vmac"} {
-  # The partitions stand side by side east of the west bay, a channel apart, between the corridors.
-  set width [expr {$west_bay - $channel}]
+  # The partitions stand side by side between the west and east bays, a channel apart, between the
+  # corridors.
+  set width [expr {$west_bay + $east_bay - $channel}]
   foreach {name orientation} $partitions {
     set width [expr {$width + $channel + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]}]
   }

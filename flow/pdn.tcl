@@ -36,6 +36,10 @@ if {$level eq "vmac"} {
   foreach {layer straps} $top_straps {
     add_straps core $layer $straps
   }
+  # The east bay's rows lie east of the last M7 pair, so one pair of their own joins their rails.
+  add_pdn_stripe -grid core -layer M7 -width [dict get $east_bay_m7 width] \
+    -spacing [dict get $east_bay_m7 spacing] -pitch [dict get $east_bay_m7 pitch] \
+    -offset [dict get $east_bay_m7 offset] -number_of_straps 1
   foreach {layers cut_pitch} $top_connects {
     if {$cut_pitch eq ""} {
       add_pdn_connect -grid core -layers $layers

@@ -50,9 +50,10 @@ $(BUILD_DIR)/%/3_place.odb: $(BUILD_DIR)/%/3_place.stamp
 
 # TOP PLACEMENT
 # The top's own cells are kept in the west bay and the south corridor by regions and pinned corridor
-# registers, which serve global placement only. Scan is stitched into one chain for each clock.
-PNR_TOP_PLACE_SCRIPTS = flow/top_regions.py flow/global_place.tcl flow/top_scan_stitch.py flow/top_place.tcl \
-	flow/report.tcl
+# registers, which serve global placement only. Scan is stitched into one chain for each clock, and the
+# partitions' constant pins get ties beside them.
+PNR_TOP_PLACE_SCRIPTS = flow/top_regions.py flow/global_place.tcl flow/top_scan_stitch.py flow/top_ties.py \
+	flow/top_place.tcl flow/report.tcl
 
 $(BUILD_DIR)/vmac/3_place.stamp: $(BUILD_DIR)/vmac/2_floorplan.odb FORCE
 	@$(PYTHON) flow/stage_hash.py $@ $< $(call pnr_inputs,vmac) $(PNR_TOP_PLACE_SCRIPTS)
@@ -61,7 +62,9 @@ $(BUILD_DIR)/vmac/3_place.odb: $(BUILD_DIR)/vmac/3_place.stamp
 	$(call pnr_step,vmac,3_0_regions,$(call pnr_python,flow/top_regions.py,vmac,2_floorplan,3_0_regions))
 	$(call pnr_step,vmac,3_1_global_place,IN_ODB=$(@D)/3_0_regions.odb $(call pnr_tcl,flow/global_place.tcl))
 	$(call pnr_step,vmac,3_2_scan_stitch,$(call pnr_python,flow/top_scan_stitch.py,vmac,3_1_global_place,3_2_scan_stitch))
-	$(call pnr_step,vmac,3_3_place,IN_ODB=$(@D)/3_2_scan_stitch.odb $(call pnr_tcl,flow/top_place.tcl))
+	$(call pnr_step,vmac,3_3_ties,$(call pnr_python,flow/top_ties.py,vmac,3_2_scan_stitch,3_3_ties))
+	@grep "^ties:" $(@D)/3_3_ties.log
+	$(call pnr_step,vmac,3_4_place,IN_ODB=$(@D)/3_3_ties.odb $(call pnr_tcl,flow/top_place.tcl))
 	@grep -E "^(wns|tns) max" $(@D)/3_place.timing.txt
 
 # TOP STATIC IR
