@@ -8,7 +8,8 @@ the reason for none), and the test or run that covers it. Rows R12 onwards
 come from later reviews of the changed plan, R25 onwards from the review of the
 outline at 6:1, R32 onwards from the review of the area and power recovery
 (scan order by clock gate, hop margin, minimum input budgets, M7 on its track
-grid), and R39 onwards from the review of the timing models.
+grid), R39 onwards from the review of the timing models, and R45 onwards
+from the review of the bays and ties of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -411,4 +412,39 @@ grid), and R39 onwards from the review of the timing models.
      - minor
      - The plan and the sign-off rules give the measured figures and every
        corner.
+     - reading of the documents
+   * - R45
+     - Run 041's top failed sign-off's ``electrical`` on 110 partition pins
+       at SS (32 at TT and at FF), all on the ties of ``u_lane3``'s unused
+       feedthrough inputs, worst 5.05 ns against 0.215 ns. The pending row
+       blamed the timer ('tool:', a tie without arcs whose slew grows with
+       the load), and flat timing left tie nets out for that reason. The
+       timer gives such a driver no slew and each pin the step response of
+       the net's extracted RC: ``u_lane3``'s outer edge was the core's edge,
+       with no row beside it, so its ties stood in the north-east corner and
+       their nets reached 10.8 kohm and 64 fF of wire. ``u_lane0``'s ties
+       stood beside their pins and passed.
+     - major
+     - A 4 um east bay of rows beside ``u_lane3`` out of the 16 um west bay,
+       with the outline kept. Each run of at most 8 pins of one edge gets a
+       FIRM tie on the first free site beside it. Flat timing judges every
+       pin's slew, and the pending row is gone.
+     - sign-off ``electrical`` of both revisions' tops; flat timing's slew
+       check; ``make check-top`` (bays, ties); run 042
+   * - R46
+     - The plan derived the tie bound from pins of about 1 fF and a limit of
+       215 ps. The views lump the lane's wire into each feedthrough input
+       (1.0 to 34.6 fF, up to 164 fF for a run of 8), and the pins' limits
+       go down to 155 ps at SS, so the plan's own formula came within 11% of
+       the limit. The slew also grows with the pins' count, not with the
+       square of the span.
+     - minor
+     - The plan derives the bound from the views' pin capacitance, the via
+       stack's resistance and the lowest limit (about 40 ps for 8 pins).
+     - routed tie slews of run 042
+   * - R47
+     - The plan put the far lanes' feedthrough inputs from 63.9 to 104.4 um,
+       where the lane's abstract has them from 62.16 to 104.40 um.
+     - minor
+     - Corrected in the plan.
      - reading of the documents

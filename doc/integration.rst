@@ -28,8 +28,9 @@ routes go around it. Inside, from west to east:
      - width (um)
      - contents
    * - west bay
-     - 16
-     - register port, reset synchronizers, command ingest, west-edge pins
+     - 12
+     - register port, reset synchronizers, command ingest, west-edge pins,
+       ties of ``u_lane0``'s unused inputs
    * - ``u_lane0`` (R0)
      - 130.464
      - far lane
@@ -57,10 +58,21 @@ routes go around it. Inside, from west to east:
    * - ``u_lane3`` (MY)
      - 130.464
      - far lane
+   * - east bay
+     - 4
+     - ties of ``u_lane3``'s unused inputs
 
 The partitions stand on a 12.096 um south corridor, which carries the top's
 horizontal routes, and under a 4 um north corridor for the port buffers of
 the north pins.
+
+Release 1.3 keeps the outline and moves every partition 4.032 um west, out
+of a west bay of 16 um, so that ``u_lane3``'s outer edge has rows of the
+top beside it for its ties. In ``vmac.lef`` the outline, the west-edge pins
+and the pins' layers and sizes are unchanged. The north and south pins
+follow the partitions' pins, so each stands 4.032 um further west than in
+release 1.2, and so do the M9 supply pins. A chip floorplan made with the
+1.2 abstract keeps its placement and routes again to those pins.
 
 Pins
 ----

@@ -406,8 +406,9 @@ about 6:1. The strip is 648.9 x 109.0 um (5.95:1). From west to east:
      - width (um)
      - contents
    * - west bay
-     - 16
-     - ``vmac_regs``, ``vmac_reset_sync``, ``vmac_cmd_ingest``, west-edge pins
+     - 12
+     - ``vmac_regs``, ``vmac_reset_sync``, ``vmac_cmd_ingest``, west-edge pins,
+       the ties of ``u_lane0``'s unused feedthrough inputs
    * - ``u_lane0`` (R0)
      - 130.5
      - far lane
@@ -435,6 +436,9 @@ about 6:1. The strip is 648.9 x 109.0 um (5.95:1). From west to east:
    * - ``u_lane3`` (MY)
      - 130.5
      - far lane
+   * - east bay
+     - 4
+     - the ties of ``u_lane3``'s unused feedthrough inputs
 
 Partitions are 92.88 um tall (344 rows). A 4 um north corridor holds the port
 buffers of the north pins, and a 12.096 um south corridor holds the horizontal
@@ -475,10 +479,42 @@ Derived sizes:
   (302 steps of 0.432 um), or 12,117 um2. The readout has 2,904 um2 of cells
   and 376 um2 for its register file and halo, which at 48% gives 70.4 um
   (163 steps), or 6,540 um2.
-- The strip is 6 + 4 x (10 + 130.464) + (10 + 70.416) um wide, plus up to a
-  track and a half for each partition to land on the M5 grid, which rounds up
-  to 648.864 um. It is 12.096 + 92.88 + 4.0 = 108.976 um tall, so the strip is
-  70,711 um2 at 5.95:1.
+- The strip is 12 + 4 + 4 x 130.464 + 70.416 + 4 x 10 um wide (the bays, the
+  partitions and the channels), plus up to a track and a half for each
+  partition to land on the M5 grid, which rounds up to 648.864 um. Up to
+  release 1.2 the west bay was 16 um and there was no east bay; the bays
+  now share those 16 um, so the outline is unchanged and every partition
+  stands 4.032 um (84 M5 tracks, 63 M7 tracks) further west: ``u_lane0`` at
+  x = 12.000 um, ``u_lane3``'s outer edge at 644.424 um. The west bay held
+  222 um2 of cells in 16 um (13%, run 041).
+- Bays. The far lanes' unused feedthrough inputs (``ft_in_data`` and
+  ``ft_in_valid``, 201 pins a lane, on M6 from 62.16 to 104.40 um) face the
+  strip's outer edges, and each needs a tie beside it. Past the 1.08 um macro
+  halo the east bay has 58 whole sites of rows (645.516 to 648.648 um), 54
+  between the end cells, and the west bay 198 (0.216 to 10.908 um). Until
+  release 1.2 ``u_lane3``'s outer edge was the core's edge, with no row
+  beside it. Its ties stood in the north-east corner, and their extracted
+  nets reached 10.8 kohm and 64 fF of wire, which gave up to 5.05 ns of slew
+  at SS on 110 pins (run 041). ``u_lane0``'s ties stood beside their pins
+  in the west bay, and none of its pins failed.
+- Ties. Synthesis ties every constant to one cell. Placement gives each run
+  of at most 8 pins of one partition edge, within 4 um of each other along
+  it, a tie of its own on the first free site beside the run's middle, past
+  the halo and nearest to the edge, and keeps it FIRM, so that legal
+  placement works round it. No tie stands in a channel: the lanes' unused
+  status clears (6 a lane, on the south edge) get ties in the south
+  corridor.
+- The bound of 8. Sign-off sees each feedthrough input as its view's pin
+  capacitance, which lumps the lane's wire behind the pin (1.0 to 34.6 fF,
+  13.6 fF on average), so a run of 8 pins loads its tie with up to 164 fF.
+  Between the tie and the pins lie the via stack from M1 to M6 (about
+  75 ohm) and a few micrometres of M5 and M6 (about 35 ohm). The slew at SS
+  is then about 2.2 R C = 2.2 x 110 ohm x 164 fF = 40 ps, against pin limits
+  of 155 to 320 ps at SS. Since the pins carry nearly all the capacitance,
+  the slew grows about in proportion to the number of pins: 8 keeps the
+  worst run near a quarter of the lowest limit, where 16 would reach half.
+  Shorter nets are also weaker victims of coupling. The routed figures are
+  in the run record (run 042).
 - The first outline, at 82.08 um from an early area estimate, made the lane
   147.7 um wide and the strip 7.4:1 (run 011).
 - Widths are whole multiples of 0.432 um (whole sites and whole M5 tracks).
@@ -642,19 +678,23 @@ V6, V7 and V8 on each centre column:
 
 - M7 pairs on the M7 track grid (0.064 um, from x = 0.016 um), VSS west of
   VDD: a pitch of 157 tracks (10.048 um), each strap and its gap 4 tracks
-  (0.16 um and 0.096 um), and the first VSS strap centred on track 8
-  (0.528 um, an offset of 0.312 um from the core's edge). Every strap is
-  centred on a track. Beside a wire wider than 0.033 um the layer needs
-  0.072 um of space, so each pair blocks 9 of its 157 tracks (5.7%), the one
-  between its straps included. The pairs' centres lie within 0.224 um of the partition centres
-  (81.264, 221.760, 332.232, 442.728 and 583.224 um), so a pair stands on each
-  centre. The same pitch also puts a pair at the west edge and in every
-  channel, where the top's rails need them.
+  (0.16 um and 0.096 um), and the first VSS strap centred on track 102
+  (6.544 um, an offset of 6.328 um from the core's edge; track 8, 0.528 um,
+  until release 1.2, when the partitions stood 63 tracks further east).
+  Every strap is centred on a track. Beside a wire wider than 0.033 um the
+  layer needs 0.072 um of space, so each pair blocks 9 of its 157 tracks
+  (5.7%), the one between its straps included. The pairs' centres lie within
+  0.224 um of the partition centres (77.232, 217.728, 328.200, 438.696 and
+  579.192 um), so a pair stands on each centre. The same pitch also puts a
+  pair in the west bay and in every channel, where the top's rails need
+  them. The east bay's rows lie east of the last pair (639.568 um), so one
+  more pair stands over them, its VSS strap on track 10108 (646.928 um).
 - M8 pairs at 5.4 um, the partitions' pin pitch, placed from the partitions'
   edge at 12.096 um, so that every pin row up to the top one lies within
   1.1 um of an M8 strap of its net. Each strap ends 0.308 um short of its pin
   row, the least that 1.0 um between two 1.6 um straps allows.
-- M9 pairs at 10.04 um, centred on the partition centres.
+- M9 pairs at 10.04 um, centred on the partition centres (the first VSS
+  strap 5.416 um from the core's edge, 4.032 um west of its 1.2 place).
 
 M8 and M9 carry no signals. M7 is the top's only signal layer over the
 partitions, so its straps are 0.16 um wide, 3.2% of the layer. The next
