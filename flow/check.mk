@@ -61,3 +61,14 @@ tie-slews:
 	@sed -n '1,/^u_lane3/p' $(TIE_DIR)/6_final.tie_slews.txt
 
 .PHONY: tie-slews
+
+# BAY PICTURES
+# The west and east bays beside the far lanes' feedthrough inputs, with their ties, in a GUI session
+# without a display.
+bay-pictures:
+	@QT_QPA_PLATFORM=offscreen IN_ODB=$(TIE_DIR)/6_final.odb OUT_PREFIX=$(TIE_DIR)/6_final \
+	$(OPENROAD) -gui -no_init -exit flow/bay_pictures.tcl > $(TIE_DIR)/6_final.bays.log 2>&1 || \
+	{ tail -20 $(TIE_DIR)/6_final.bays.log; exit 1; }
+	@ls $(TIE_DIR)/6_final.west_bay.png $(TIE_DIR)/6_final.east_bay.png
+
+.PHONY: bay-pictures
