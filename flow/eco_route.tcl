@@ -141,6 +141,52 @@ foreach bterm [$block getBTerms] {
   puts $report "input port [$bterm getName]: buffer [$inst getName]"
 }
 puts $report "port buffers added $port_buffers"
+
+# FAR NEW LOADS OF START DRIVERS
+# The revision may not resize a start cell, and repair leaves the nets of start drivers alone. So where
+# the patch hangs a new load far from a start driver, the new loads move behind a buffer of the
+# revision's own beside the driver, and repair then treats that net as new. In run 042 an INVx1 in the
+# west bay drove a new gate 126 um away at 381 ps.
+set far_reach [ord::microns_to_dbu 40.0]
+set far_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $new_cells [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![dict exists $new_cells [[$iterm getInst] getName]]} continue
+    # A new flop takes its clock from the nearest leaf as it is, with no buffer in its clock path.
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isClocked]} continue
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $far]} {
+    lappend far_nets [list $net $driver_x $driver_y $far]
+  }
+}
+foreach entry $far_nets {
+  lassign $entry net driver_x driver_y far
+  set name $::env(ECO_NAME)_far
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [lmap pin $far {sta::find_pin $pin}] \
+    -buffer_name $name -net_name ${name}_net
+  set load [[$block findInst [file dirname [lindex $far 0]]] findITerm [file tail [lindex $far 0]]]
+  set inst [[[$load getNet] getFirstOutput] getInst]
+  if {[$load getNet] eq $net || ![string match ${name}* [$inst getName]]} {
+    error "no buffer went in front of the far new loads of [$net getName]"
+  }
+  $inst setLocation $driver_x $driver_y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  dict set new_cells [$inst getName] 1
+  dict set touched [$net getName] 1
+  dict set touched [[$load getNet] getName] 1
+  puts $report "far new loads of [$net getName]: [llength $far] behind [$inst getName]"
+}
+puts $report "far-load buffers added [llength $far_nets]"
 puts $report "cells added [llength $added]"
 
 # Every start cell is LOCKED while the new cells are legalized, then given back its own status.
