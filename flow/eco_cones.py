@@ -17,6 +17,7 @@ INFORMATIVE = 8                     # fewest ones and zeros for a net to be matc
 SCAN_ENABLE = "scan_en"
 INVERTER = "INVx1_ASAP7_75t_L"
 SYNCHRONIZER = re.compile(r"(^|\.)stage\d$")
+CLOCK_REACH = 20.0                      # um, the farthest a new flop stands from its leaf's driver
 SCAN_PORT = re.compile(r"scan_(in|out)\b")   # stitched in the layout and tied off in the RTL
 
 
@@ -605,6 +606,15 @@ def main():
         leaves = {inst.findITerm("CLK").getNet().getName() for inst in members}
         leaf = min(leaves, key=lambda net: cones.distance(net, position))
         patch.connect(cell, "CLK", leaf)
+        # A flop far from its leaf's driver moves towards it, since the leaf's wire to it sets its clock
+        # pin's slew (64.3 ps at TT against 60 ps at 65 um, run 042). Its own nets are new and repaired.
+        driver_x, driver_y = database.source(leaf)
+        reach = cones.distance(leaf, position)
+        limit = CLOCK_REACH * database.block.getDbUnitsPerMicron()
+        if reach > limit:
+            scale = limit / reach
+            position = (driver_x + (position[0] - driver_x) * scale, driver_y + (position[1] - driver_y) * scale)
+            patch.cells[cell]["position"] = position
         neighbours = [inst for inst in members if not SYNCHRONIZER.search(plain(inst.getName()))]
         following = min(neighbours, key=lambda inst: abs(database.positions[inst.getName()][0] - position[0]) +
                         abs(database.positions[inst.getName()][1] - position[1]))
