@@ -470,3 +470,15 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - 0
      - 70,711 die (strip); 131,402 placed cells
+   * - 042
+     - vmac, ECO revision
+     - release 1.3's top on run 041's partitions, in a trial checkout: an east bay of rows beside
+       ``u_lane3``, a FIRM tie for each run of at most 8 pins beside it (worst tied pin at SS 38.71 ps
+       against 5049.99 ps); the top SIGNOFF PASS with ``--record``, both ECO tops after two added ECO
+       steps (far new loads behind a buffer, new flops near their clock leaf); the checkout-file check
+     - top +25.2; flat +25.14
+     - 0
+     - top +10.0; flat +5.58 / +5.58
+     - 0
+     - 0
+     - 70,711 die (strip); 131,469 placed cells

@@ -3,55 +3,55 @@ vmac,aspect_ratio,5.95419
 vmac,bench_macs_per_cycle,4
 vmac,bench_readout_latency_cycles,18
 vmac,bench_results_per_cycle,1
-vmac,cell_area_um2,1240.79
+vmac,cell_area_um2,1244.16
 vmac,core_area_um2,70205.7
 vmac,die_area_um2,70710.6
 vmac,excepted_endpoints,456
 vmac,exceptions,11
-vmac,hold_slack_ns,0.007129
+vmac,hold_slack_ns,0.010035
 vmac,max_delays_ns,3
 vmac,period_ns,1.01725
-vmac,power_mw,150.832
-vmac,setup_slack_ns,0.034205
+vmac,power_mw,150.848
+vmac,setup_slack_ns,0.025221
 vmac,synth_cells,7233
 vmac,timed_endpoints,8844
-vmac,wire_length_um,112864
+vmac,wire_length_um,111397
 vmac-blank_samples,aspect_ratio,5.95419
 vmac-blank_samples,bench_blanked_macs_per_cycle,4
 vmac-blank_samples,bench_macs_per_cycle,4
 vmac-blank_samples,bench_readout_latency_cycles,18
 vmac-blank_samples,bench_results_per_cycle,1
-vmac-blank_samples,cell_area_um2,1247.58
+vmac-blank_samples,cell_area_um2,1251.1
 vmac-blank_samples,core_area_um2,70205.7
 vmac-blank_samples,die_area_um2,70710.6
 vmac-blank_samples,excepted_endpoints,456
 vmac-blank_samples,exceptions,11
-vmac-blank_samples,hold_slack_ns,0.007129
+vmac-blank_samples,hold_slack_ns,0.009485
 vmac-blank_samples,max_delays_ns,3
 vmac-blank_samples,period_ns,1.01725
-vmac-blank_samples,power_mw,150.855
-vmac-blank_samples,setup_slack_ns,0.034171
+vmac-blank_samples,power_mw,150.871
+vmac-blank_samples,setup_slack_ns,0.025327
 vmac-blank_samples,synth_cells,7212
 vmac-blank_samples,timed_endpoints,8880
-vmac-blank_samples,wire_length_um,113642
+vmac-blank_samples,wire_length_um,112221
 vmac-guard_overflow,aspect_ratio,5.95419
 vmac-guard_overflow,bench_blanked_macs_per_cycle,4
 vmac-guard_overflow,bench_macs_per_cycle,4
 vmac-guard_overflow,bench_readout_latency_cycles,18
 vmac-guard_overflow,bench_results_per_cycle,1
-vmac-guard_overflow,cell_area_um2,1259.17
+vmac-guard_overflow,cell_area_um2,1262.28
 vmac-guard_overflow,core_area_um2,70205.7
 vmac-guard_overflow,die_area_um2,70710.6
 vmac-guard_overflow,excepted_endpoints,472
 vmac-guard_overflow,exceptions,11
-vmac-guard_overflow,hold_slack_ns,0.007375
+vmac-guard_overflow,hold_slack_ns,0.009483
 vmac-guard_overflow,max_delays_ns,3
 vmac-guard_overflow,period_ns,1.01725
-vmac-guard_overflow,power_mw,150.979
-vmac-guard_overflow,setup_slack_ns,0.032683
+vmac-guard_overflow,power_mw,150.991
+vmac-guard_overflow,setup_slack_ns,0.025831
 vmac-guard_overflow,synth_cells,7207
 vmac-guard_overflow,timed_endpoints,8952
-vmac-guard_overflow,wire_length_um,117638
+vmac-guard_overflow,wire_length_um,116054
 vmac_lane,bench_macs_per_cycle,4
 vmac_lane,bench_readout_latency_cycles,18
 vmac_lane,bench_results_per_cycle,1

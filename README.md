@@ -9,6 +9,8 @@ corner (0.63 V, 100 C), as a strip of four lane partitions and a readout partiti
 13 SRAMs. It ships in two revisions: the base, and the ECO revision, which adds the specification's two
 late changes (blanked samples, guard overflow) as ECOs on the routed base.
 
+![Final top level of release 1.3, run 042 (trial)](runs/vmac_final_042.png)
+
 ![Final top level of release 1.2, run 041](runs/vmac_final_1_2.png)
 
 The documents are in `doc/`: the specification (Clevedon-VMAC design plan: structure, pipeline,
@@ -17,6 +19,21 @@ floorplan, clocking; Clevedon-VMAC interface: ports, commands, registers, resets
 (Clevedon-VMAC release 1.0). `runs/` holds the record of every run that decided something (Runs).
 
 ## Status
+
+Release 1.3 puts the far lanes' ties beside their pins. The west bay gives 4 um of its 16 um to a new
+east bay of rows beside `u_lane3`, so the outline stays 648.864 x 108.976 um and every partition stands
+4.032 um further west (Clevedon-VMAC integration, Placement). Each run of at most 8 partition pins of one
+edge gets a FIRM tie on the first free site beside it, flat timing's slew check judges tie nets too, and
+`signoff/pending` is empty. Run 042, a trial of the top of both revisions on run 041's partitions, gave
+SIGNOFF PASS with `--record` on the top (29 passed) and on both ECO tops, with no pin over its slew
+limit: the worst tied pin at SS fell from 5049.99 ps (run 041) to 38.71 ps. On the new top the ECO
+scripts as they were left two new gates 125 um from start drivers (6 pins at 0.38 ns against 0.32 ns)
+and a new flop 65 um from its clock leaf (64.3 ps against 60 ps at TT), so two steps were added to the
+ECO method: far new loads of a start driver go behind a buffer of the revision's own, and a new flop
+stands within 20 um of its leaf's driver (Runs, run 042). The closing run of
+release 1.3, from an empty `build/` with the release bars, has not run yet, so release 1.3 is not signed
+off. Until it is, release 1.1 is the signed-off release, and release 1.2 is signed off at the
+partitions.
 
 Release 1.2 makes every timing view carry the sign-off conditions and checks each against flat timing.
 Its closing run, run 041, was one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a clean
@@ -115,16 +132,13 @@ revisions of release 1.0 and of release 1.1 with the release bars (runs 025 and 
 integration note. The hand-off views of both 1.1 revisions were written by `make handoff` in run 037's
 checkout.
 
-Open, in `signoff/pending`: sign-off's slew check at the top (both revisions) fails on the tie nets of
-the far lanes' unused feedthrough inputs: 110 partition pins over their limit at SS and 32 at TT and at
-FF, worst 5.05 ns against 0.215 ns at SS (run 041). The kit's Liberty makes a tie cell an open-source
-driver with no timing arc, and the timer gives its net a slew that grows with the load, on a net that
-never switches; a tie for each run of 16 pins and a buffer behind a tie both stayed over the limit (run
-040), and signoff 1.6d gave the same misses when tried again before run 041. The row starts with
-'tool:', and flat timing's slew check, which finds no pin over its limit off a tie net in either
-revision at any corner (run 041), stands in. With the row open, each revision's top is SIGNOFF OPEN
-with `--record` and SIGNOFF FAIL with `--release`, so `make signoff SIGNOFF_RELEASE=1` ends with an
-error; release 1.2 is signed off at the partitions only.
+Open: the closing run of release 1.3. Run 042 built the top on run 041's partitions in a trial checkout
+and did not build the partitions again, so whether they come out byte-equal to run 041's is still to
+be seen. The top's sign-off setup figure fell from +34.2 ps to +25.2 ps on the register port's command
+path, which starts in the narrower west bay (run 042). Until release 1.2, sign-off's slew check at the
+top failed on the tie nets of `u_lane3`'s unused feedthrough inputs (110 pins at SS, worst 5.05 ns), and
+the pending row blamed the timer. That reason did not hold: the nets ran up to 10.8 kohm of wire from a
+corner, since `u_lane3` had no row beside its outer edge (Design review, R45).
 
 Weaknesses that fail no check:
 
@@ -159,18 +173,20 @@ SIGNOFF_RELEASE=1` from an empty `build/`, against the record in that commit's `
 
 Each was seen to fail on a bad input. `make signoff` runs them on the final layouts of both revisions.
 
-| target | checks | 1.0 (run 025) | 1.1 base (run 037) | 1.1 ECO revision (run 037) | 1.2 base (run 041) | 1.2 ECO revision (run 041) |
-|---|---|---|---|---|---|---|
-| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
-| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
-| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, both modes; since 1.2 setup and hold at SS, TT and FF, and every pin's slew off tie nets | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | blanked samples +25.14 ps, +5.58 / +5.58 ps; with guard overflow +19.47 ps, +5.58 / +5.58 ps (setup; hold func / shift) | setup +25.14 ps (SS); hold +5.58 / +5.58 ps (FF), +12.96 / +12.96 ps (TT); no slew miss off tie nets | blanked samples +25.14 ps; with guard overflow +19.47 ps; hold as the base after each step; no slew miss off tie nets |
-| `make correlate-base`, `make correlate-eco` | every port of every level's timing views against flat timing at SS, TT and FF, both modes; fails on more than 2 ps of optimism | - | the 1.1 views fail: worst optimism lane 19.44, readout 25.20, top 132.68 ps (run 039) | - | pass: worst optimism lane 1.12, readout 0.99, top 1.42 ps | pass: worst optimism lane 1.12, readout 0.99, top 1.39 ps |
-| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | pass: 1.23% after ECO 1, 1.24% after ECO 2 | pass: 0.92% + 0.32% = 1.23% | 1.23% after ECO 1, 1.24% after ECO 2 |
-| `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) | pass, both partitions | not run (the ECOs keep the floorplan) |
-| `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top | pass | pass | not run (the ECOs keep the floorplan) | pass | not run (the ECOs keep the floorplan) |
-| `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | runs 034, 037 | run 037 | not run | not run |
-| `make hop-loss-<level>` | hold slack of every SI pin at global route and after extraction, and the loss | run 026 | runs 028, 030 | - | - | - |
-| `make congestion-picture-<level>` | the congestion map of a partition's global route | - | run 028 | - | - | - |
+| target | checks | 1.0 (run 025) | 1.1 base (run 037) | 1.1 ECO revision (run 037) | 1.2 base (run 041) | 1.2 ECO revision (run 041) | 1.3 top trial (run 042) |
+|---|---|---|---|---|---|---|---|
+| `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step | not run (RTL unchanged) |
+| `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; after each ECO step | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 | pass: the top's 12 chains; both ECO tops' 12 and the ECO lane's 2 |
+| `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, both modes; since 1.2 setup and hold at SS, TT and FF, and every pin's slew (off tie nets until 1.2, every pin since 1.3) | setup +24.38 ps; hold +5.05 / +2.05 ps (func / shift); ECO revision +19.54 ps, +5.15 / +1.86 ps | setup +25.14 ps; hold +5.58 / +5.58 ps (func / shift) | blanked samples +25.14 ps, +5.58 / +5.58 ps; with guard overflow +19.47 ps, +5.58 / +5.58 ps (setup; hold func / shift) | setup +25.14 ps (SS); hold +5.58 / +5.58 ps (FF), +12.96 / +12.96 ps (TT); no slew miss off tie nets | blanked samples +25.14 ps; with guard overflow +19.47 ps; hold as the base after each step; no slew miss off tie nets | setup +25.14 ps (SS); hold +5.58 / +5.58 ps (FF), +12.96 / +12.96 ps (TT); every pin within its slew limit, tie nets included (run 041's layout fails: 110 pins at SS); ECO revision: setup +25.14 ps (blanked samples), +19.47 ps (guard overflow), hold +5.58 / +5.58 ps after each step |
+| `make correlate-base`, `make correlate-eco` | every port of every level's timing views against flat timing at SS, TT and FF, both modes; fails on more than 2 ps of optimism | - | the 1.1 views fail: worst optimism lane 19.44, readout 25.20, top 132.68 ps (run 039) | - | pass: worst optimism lane 1.12, readout 0.99, top 1.42 ps | pass: worst optimism lane 1.12, readout 0.99, top 1.39 ps | not run (the closing run times the new top's views) |
+| `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | 0.83% + 0.32% = 1.15% | pass: 0.92% + 0.32% = 1.23% | pass: 1.23% after ECO 1, 1.24% after ECO 2 | pass: 0.92% + 0.32% = 1.23% | 1.23% after ECO 1, 1.24% after ECO 2 | 0.92% + 0.32% = 1.23% (top from sign-off, lane from run 041) |
+| `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) | pass, both partitions | not run (the ECOs keep the floorplan) | not run (partitions of run 041) |
+| `make check-top` | channels, Vt mix, port edges and layers, routing layers, south-corridor use, supply pins of the top; since 1.3 the bays' rows and every tie's fanout, span, place and status | pass | pass | not run (the ECOs keep the floorplan) | pass | not run (the ECOs keep the floorplan) | pass, with the bays and ties (fails on run 041's top: no east bay rows, ties of 16 pins, PLACED ties) |
+| `make cell-breakdown` | placed cells of every level by kind, Vt mix, scan hops by kind (`CELL_DIR` for a revision) | run 022 | runs 034, 037 | run 037 | not run | not run | not run |
+| `make hop-loss-<level>` | hold slack of every SI pin at global route and after extraction, and the loss | run 026 | runs 028, 030 | - | - | - | - |
+| `make congestion-picture-<level>` | the congestion map of a partition's global route | - | run 028 | - | - | - | - |
+| `make tie-slews` | a report, not a check: the slew at SS of every partition pin on a tie net, timed as sign-off times it with the views (`TIE_DIR` for a revision); it fails only when no partition pin hangs on a tie | - | - | - | - | - | worst 38.71 ps (`u_lane3`), 38.20 ps (`u_lane0`); run 041 5049.99 and 200.49 ps; ECO tops the same |
+| `flow/checkout_files.py`, at the end of `make signoff` | no file added, changed or removed outside `build/` but `runs/signoff.csv` | - | - | - | - | - | seen to fail on a stray file in the checkout root; first run inside `make signoff` in the closing run |
 
 ## Test command
 
@@ -188,11 +204,13 @@ the base while the ECO revision is built on it, then on each level of the revisi
 own beside them. `SIGNOFF_RELEASE=1` applies the release bars (a configuration with no row in
 `runs/signoff.csv` is first run once with `--record`), `SIGNOFF_RERECORD=1` records every configuration
 before its release run, for a build whose figures replace the record, and `SIGNOFF_RECORD=1` writes the
-figures without the release bars. `SIGNOFF_BASE_RUNS=0` leaves the base's runs out. On 8 threads a level
+figures without the release bars. `SIGNOFF_BASE_RUNS=0` leaves the base's runs out. Last, it compares the
+checkout outside `build/` with its state at the start and fails if a file other than `runs/signoff.csv`
+was added, changed or removed. On 8 threads a level
 it takes about six hours (run 041: 02:59 to 08:56 UTC). Other targets: `make synth`, `make place`, `make route`
 (partitions to GDS and views), `make final-vmac` (the top to GDS), `make eco` (both ECO revisions), `make
 eco-frozen` (the ECO configurations' `[frozen]` except lists, from the ECO reports of a build), `make
-check-top`, `make flat-timing`, `make ir-sum`, and `make handoff` (GDS, LEF, Liberty at SS, TT and FF,
+check-top`, `make tie-slews`, `make bay-pictures`, `make flat-timing`, `make ir-sum`, and `make handoff` (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF and SDC by mode of every level of both revisions, from their final databases, into
 `build/handoff`). Stages are redone when the content of their inputs changes, and runs are pinned at 8
 threads (`THREADS`). Build results go to `build/`, which may be a link to a cache folder.
