@@ -10,9 +10,9 @@ ASAP7 at 983.04 MHz at SS. The block ships in two revisions, the base and
 the ECO revision, with the same outline and pins. The ports and their
 behaviour are specified in the interface note (Clevedon-VMAC interface).
 
-Both revisions are signed off at every level, with the release bars. The
-release notes (Clevedon-VMAC releases) name the commit and the run that
-gave the figures, and the weaknesses that fail no check.
+The release notes (Clevedon-VMAC releases) say which levels of each
+revision are signed off with the release bars, name the commit and the run
+that gave the figures, and list the weaknesses that fail no check.
 
 Placement
 ---------

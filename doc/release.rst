@@ -1,6 +1,28 @@
 Clevedon-VMAC releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 puts the far lanes' ties beside their pins and signs off the top on the 1.2 views. The RTL,
+the function, the partitions' layouts, the timing views' method and every sign-off bar are those of
+release 1.2. Its closing run has not run yet, so release 1.3 is not signed off. Run 042 is its trial on
+run 041's partitions (Runs, run 042).
+
+What changes
+~~~~~~~~~~~~
+
+- The west bay is 12 um and a 4 um east bay of rows stands beside ``u_lane3``. The outline is unchanged,
+  and every partition, the north and south pins and the M9 supply pins move 4.032 um west
+  (Clevedon-VMAC integration, Placement).
+- Each run of at most 8 partition pins of one edge gets a FIRM tie beside it. The worst tied pin's slew
+  at SS is 38.71 ps (5049.99 ps in release 1.2), and ``signoff/pending`` is empty.
+- Flat timing's slew check judges tie nets too, and ``make check-top`` checks the bays and the ties.
+- The ECO route puts far new loads of a start driver behind a buffer of the revision's own, and a new
+  flop stands within 20 um of its clock leaf's driver.
+- Every global route names its congestion report under ``build/``, and ``make signoff`` fails on a file
+  that the run leaves in the checkout outside ``build/``.
+
 Release 1.2
 -----------
 
