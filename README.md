@@ -40,7 +40,7 @@ Its closing run, run 041, was one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECO
 clone of commit c746192 with `build/` a link to an empty folder (Runs, run 041). It gave SIGNOFF PASS
 with the release bars on `vmac_lane`, `vmac_readout` and the ECO revision's lane. The top of each
 revision (`vmac`, and `vmac` after each ECO) passes every check but `electrical`, whose only misses are
-the pending tie-net slew row below: SIGNOFF OPEN with `--record`, SIGNOFF FAIL with `--release`, which
+the tie-net slew row then pending (Design review, R45): SIGNOFF OPEN with `--record`, SIGNOFF FAIL with `--release`, which
 allows nothing open. So release 1.2 is not signed off at the top, and release 1.1 stays the signed-off
 release. Every check of our own passed on both revisions, the correlation included, and `make handoff`
 wrote the views of both revisions.
@@ -125,7 +125,7 @@ which give no figure by cause):
 | top M7 straps on the track grid | run 032 | none | none; the top's static drop 0.83% to 0.92% |
 | all, strip | runs 034, 037 | 142,579 to 131,279 (-11,300) | 151.6 to 150.8 mW |
 
-Closed: the specification and its reviews (rows R1 to R44), the reference model and test cases, the RTL
+Closed: the specification and its reviews (rows R1 to R47), the reference model and test cases, the RTL
 of every unit, the testbench with coverage and mutants, repeatable synthesis, the 6:1 outline, the top's
 clock by register groups and its power grid on the M7 track grid, sign-off of every level of both
 revisions of release 1.0 and of release 1.1 with the release bars (runs 025 and 037), and the
