@@ -156,6 +156,9 @@ Weaknesses that fail no check:
   inputs, the strip's `scan_in[2]`) the views are pessimistic by up to 33.6 ps against flat timing, and a
   driver other than sign-off's `BUFx4` sees a clock pin's shielding differently from the capacitance
   written for it (run 039);
+- the ECO's two added reaches, 40 um from a start driver to a new load and 20 um from a clock leaf's
+  driver to a new flop, were set from run 042's misses (125 um at 0.38 ns, 65 um at 64.3 ps), not
+  derived from the drivers' strength, so a later ECO can still meet a slew miss below them;
 - with the partitions as views, the top's sign-off counts port budgets from the mean clock arrival of
   the top's own registers, 7.2 ps later at SS than that of every register in flat timing, so its hold
   figures at the stream pins read that much better (Design review, R43); flat timing is the check.
