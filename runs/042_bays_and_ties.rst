@@ -13,7 +13,8 @@ The top was built from its floorplan to its final database at 8 threads, from 09
 ``flow/top_ties.py`` (the same statements, other comments) and its route before the report names of
 commit 0496d20. A later restamp, by a slip, built ``4_cts`` to ``5_route`` again with those scripts and
 was stopped during ``5_3_eco``; ``5_3_eco`` and ``6_final`` are the first build's. The ECO revision was
-then built on this top with the scripts of commit ffc1893.
+then built on this top, first with the ECO scripts as they were and then with the two steps of commits
+65cc4e9 and f27d346 (ECO revision, below).
 
 Cause
 -----
