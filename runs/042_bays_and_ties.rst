@@ -132,7 +132,8 @@ long as the call. Of the calls in the lane's electrical rounds, only the ``globa
 report, under whatever the freed memory then held, into the working folder, the checkout's root. A short
 session on run 041's readout shows the mechanism: after a route that names ``first_named.rpt`` and the
 deletion of that file, a second route that names no file writes ``first_named.rpt`` again. The garbled
-name itself, which needs the freed memory to be reused, was not reproduced.
+name itself, which needs the freed memory to be reused, was not reproduced. Run 043 found run 041's
+report, word for word, in the report that the lane's round 2 now writes under ``build/``.
 
 .. code-block:: tcl
 
@@ -232,5 +233,5 @@ What is open
 ------------
 
 - The closing run: every level from an empty ``build/``, both revisions, with the release bars.
-- The partitions were not built here, so whether they come out byte-equal to run 041's is for the
-  closing run to show.
+- The partitions were not built here. Run 043, the closing run's start from an empty ``build/``, built
+  both byte-equal to run 041's.

@@ -482,3 +482,14 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - 0
      - 70,711 die (strip); 131,469 placed cells
+   * - 043
+     - vmac_lane, vmac_readout
+     - release 1.3's closing run from a clean checkout of 526788c, begun and stopped by the session's end
+       after the partitions: both byte-equal to run 041's; the lane's round-2 congestion report, now under
+       ``build/``, is the file that run 041 left in the checkout root
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -132,9 +132,10 @@ revisions of release 1.0 and of release 1.1 with the release bars (runs 025 and 
 integration note. The hand-off views of both 1.1 revisions were written by `make handoff` in run 037's
 checkout.
 
-Open: the closing run of release 1.3. Run 042 built the top on run 041's partitions in a trial checkout
-and did not build the partitions again, so whether they come out byte-equal to run 041's is still to
-be seen. The top's sign-off setup figure fell from +34.2 ps to +25.2 ps on the register port's command
+Open: the closing run of release 1.3. Run 042 built the top on run 041's partitions in a trial checkout.
+Run 043 began the closing run from an empty `build/` at commit 526788c and built both partitions
+byte-equal to run 041's (final databases, GDS and netlists) before the session's end stopped it; the
+top, the ECO revision and the sign-off runs were not reached. The top's sign-off setup figure fell from +34.2 ps to +25.2 ps on the register port's command
 path, which starts in the narrower west bay (run 042). Until release 1.2, sign-off's slew check at the
 top failed on the tie nets of `u_lane3`'s unused feedthrough inputs (110 pins at SS, worst 5.05 ns), and
 the pending row blamed the timer. That reason did not hold: the nets ran up to 10.8 kohm of wire from a
