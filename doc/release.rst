@@ -6,8 +6,9 @@ Release 1.3
 
 Release 1.3 puts the far lanes' ties beside their pins and signs off the top on the 1.2 views. The RTL,
 the function, the partitions' layouts, the timing views' method and every sign-off bar are those of
-release 1.2. Its closing run has not run yet, so release 1.3 is not signed off. Run 042 is its trial on
-run 041's partitions (Runs, run 042).
+release 1.2. Its closing run has not run to its end, so release 1.3 is not signed off. Run 042 is its
+trial on run 041's partitions, and run 043 began the closing run and built both partitions byte-equal to
+run 041's before the session's end stopped it (Runs, runs 042 and 043).
 
 What changes
 ~~~~~~~~~~~~

@@ -31,8 +31,8 @@ scripts as they were left two new gates 125 um from start drivers (6 pins at 0.3
 and a new flop 65 um from its clock leaf (64.3 ps against 60 ps at TT), so two steps were added to the
 ECO method: far new loads of a start driver go behind a buffer of the revision's own, and a new flop
 stands within 20 um of its leaf's driver (Runs, run 042). The closing run of
-release 1.3, from an empty `build/` with the release bars, has not run yet, so release 1.3 is not signed
-off. Until it is, release 1.1 is the signed-off release, and release 1.2 is signed off at the
+release 1.3, from an empty `build/` with the release bars, has not run to its end (run 043 was stopped
+after the partitions), so release 1.3 is not signed off. Until it is, release 1.1 is the signed-off release, and release 1.2 is signed off at the
 partitions.
 
 Release 1.2 makes every timing view carry the sign-off conditions and checks each against flat timing.
