@@ -430,7 +430,8 @@ from the review of the bays and ties of release 1.3.
        FIRM tie on the first free site beside it. Flat timing judges every
        pin's slew, and the pending row is gone.
      - sign-off ``electrical`` of both revisions' tops; flat timing's slew
-       check; ``make check-top`` (bays, ties); run 042
+       check; ``make check-top`` (bays, ties); run 042, and the closing
+       run 044 (SIGNOFF PASS with the release bars on every top)
    * - R46
      - The plan derived the tie bound from pins of about 1 fF and a limit of
        215 ps. The views lump the lane's wire into each feedthrough input
@@ -441,7 +442,7 @@ from the review of the bays and ties of release 1.3.
      - minor
      - The plan derives the bound from the views' pin capacitance, the via
        stack's resistance and the lowest limit (about 40 ps for 8 pins).
-     - routed tie slews of run 042
+     - routed tie slews of runs 042 and 044 (worst 38.71 ps)
    * - R47
      - The plan put the far lanes' feedthrough inputs from 63.9 to 104.4 um,
        where the lane's abstract has them from 62.16 to 104.40 um.

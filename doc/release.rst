@@ -6,23 +6,115 @@ Release 1.3
 
 Release 1.3 puts the far lanes' ties beside their pins and signs off the top on the 1.2 views. The RTL,
 the function, the partitions' layouts, the timing views' method and every sign-off bar are those of
-release 1.2. Its closing run has not run to its end, so release 1.3 is not signed off. Run 042 is its
-trial on run 041's partitions, and run 043 began the closing run and built both partitions byte-equal to
-run 041's before the session's end stopped it (Runs, runs 042 and 043).
+release 1.2. Its closing run, run 044, gave SIGNOFF PASS with the release bars at every level of the base
+and of the ECO revision, with ``signoff/pending`` empty, so release 1.3 is signed off. Run 042 was its
+trial on run 041's partitions (Runs, runs 042 to 044).
 
 What changes
 ~~~~~~~~~~~~
 
-- The west bay is 12 um and a 4 um east bay of rows stands beside ``u_lane3``. The outline is unchanged,
-  and every partition, the north and south pins and the M9 supply pins move 4.032 um west
-  (Clevedon-VMAC integration, Placement).
-- Each run of at most 8 partition pins of one edge gets a FIRM tie beside it. The worst tied pin's slew
-  at SS is 38.71 ps (5049.99 ps in release 1.2), and ``signoff/pending`` is empty.
+- The west bay is 12 um and a 4 um east bay of rows stands beside ``u_lane3``. The outline is unchanged
+  (648.864 x 108.976 um), and every partition, the north and south pins and the M9 supply pins move
+  4.032 um west (Clevedon-VMAC integration, Placement). The M7 and M9 straps moved with the partitions,
+  with one more M7 pair over the east bay.
+- Each run of at most 8 partition pins of one edge within 4 um gets a FIRM tie beside it (60 ties, 27 in
+  release 1.2). The worst tied pin's slew at SS is 38.71 ps on ``u_lane3`` (5049.99 ps in release 1.2)
+  and 38.20 ps on ``u_lane0`` (200.49 ps), and the tie-net slew row is gone from ``signoff/pending``.
 - Flat timing's slew check judges tie nets too, and ``make check-top`` checks the bays and the ties.
 - The ECO route puts far new loads of a start driver behind a buffer of the revision's own, and a new
   flop stands within 20 um of its clock leaf's driver.
 - Every global route names its congestion report under ``build/``, and ``make signoff`` fails on a file
   that the run leaves in the checkout outside ``build/``.
+
+Commit and run
+~~~~~~~~~~~~~~
+
+The closing run, run 044, was ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`` from a
+clean clone of commit 16fc57f with an empty ``build/``, in one invocation, from 15:25 to 19:08 UTC on
+2026-12-27; the checkout was not moved. ``make handoff`` then ran in the same checkout. The ECO
+configurations' ``[frozen]`` except lists came from run 042, a build of the same inputs, before it. The
+partitions' final databases are byte-equal to run 041's, and the top's and the ECO revision's to run
+042's.
+
+Sign-off with the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every configuration was first run with ``--record``, which wrote ``runs/signoff.csv`` again, then
+with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - level
+     - verdict (``--record``; ``--release``)
+     - setup SS / hold FF (ps)
+   * - base
+     - vmac_lane
+     - SIGNOFF PASS (28 passed); SIGNOFF PASS (29 passed)
+     - +24.8 / +5.9
+   * - base
+     - vmac_readout
+     - SIGNOFF PASS (28 passed); SIGNOFF PASS (29 passed)
+     - +44.5 / +5.6
+   * - base
+     - vmac
+     - SIGNOFF PASS (29 passed); SIGNOFF PASS (30 passed)
+     - +25.2 / +10.0
+   * - ECO revision
+     - vmac_lane
+     - SIGNOFF PASS (29 passed); SIGNOFF PASS (30 passed)
+     - +19.5 / +5.9
+   * - ECO revision
+     - vmac_readout
+     - the base's readout and its run
+     - +44.5 / +5.6
+   * - blanked samples (ECO 1)
+     - vmac
+     - SIGNOFF PASS (30 passed); SIGNOFF PASS (31 passed)
+     - +25.3 / +9.5
+   * - ECO revision (ECO 1 and ECO 2)
+     - vmac
+     - SIGNOFF PASS (30 passed); SIGNOFF PASS (31 passed)
+     - +25.8 / +9.5
+
+Each ECO kept its start's netlist, clock trees and placement with the added cells listed under
+``[frozen]``: blanked samples added 50 cells to the top, guard overflow 27 to the lane and 96 to the
+top (20 start cells removed), and none moved a start cell.
+
+Checks of the project's own, run by the same ``make signoff``: flat timing at SS, TT and FF in both
+modes with every pin's slew, tie nets included (base setup +25.14 ps, hold +5.58 / +5.58 ps at FF; ECO
+revision +19.47 ps, +5.58 / +5.58 ps), the correlation of every level's views with flat timing (worst
+optimism 1.39 ps on both revisions, against 2 ps), scan shift through every chain, the four-state reset
+simulation, the IR sums (1.24% on each revision), the floorplan and top checks with the bays and ties,
+and the check that the run left no file outside ``build/``: all pass (Runs, run 044).
+
+Against release 1.2, three figures fell that no bar judges: the top's sign-off setup at SS (+34.2 to
++25.2 ps, the register port's command path in the narrower west bay), flat timing's shift-mode setup at
+SS (+446.48 to +389.24 ps on the base, +270.27 to +221.62 ps with guard overflow, on the register port's
+bounded crossing) and power at TT on ``workload`` (150.83 to 150.85 mW). Every other figure is held or
+better (Runs, run 044).
+
+Pending rows
+~~~~~~~~~~~~
+
+``signoff/pending`` is empty.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` in run 044's checkout wrote the views of both 1.3 revisions into ``build/handoff``
+(Clevedon-VMAC integration, Timing views); they are built, not committed. The views of the partitions
+are those of release 1.2; the top's LEF moves its north and south pins and its M9 supply pins 4.032 um
+west (Clevedon-VMAC integration, Placement).
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit 5a3ce89, the records of run 041. It rebuilds with ``git checkout 5a3ce89`` and
+``make signoff SIGNOFF_RELEASE=1`` from an empty ``build/``, against the record in that commit's
+``runs/signoff.csv`` (run 041), and its views with ``make handoff`` after it. Its tops then fail the
+release bars on that commit's pending tie-net row, as they did in run 041.
 
 Release 1.2
 -----------

@@ -168,7 +168,7 @@ Hand-off
 ``make handoff`` wrote the views of both revisions into ``build/handoff`` (built, not committed): for
 every level GDS, LEF, netlist, SPEF at SS, TT and FF, the SDC of each mode, and the timing views of the
 Clevedon-VMAC integration note, Timing views: ``<level>_<slow|typical|fast>_<func|shift>_<late|early>.lib``
-and the sign-off views ``<level>_<slow|typical|fast>.lib``, 24 files a level. It ran while the ECO
+and the sign-off views ``<level>_<slow|typical|fast>.lib``, 23 files a level. It ran while the ECO
 revision's correlation was reading the same ECO views, and, since the sign-off run's build of the ECO top's
 views had not finished when it began, it wrote them a second time (identical content: the ECO top's
 ``vmac_fast.lib`` equals run 040's byte for byte); the correlation passed.

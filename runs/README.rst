@@ -493,3 +493,15 @@ estimates. Each run's record gives its commit, cause and fix.
      - 
      - 
      - 
+   * - 044
+     - all levels, base and ECO revision
+     - ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout of 16fc57f, release 1.3:
+       SIGNOFF PASS with the release bars at every level of both revisions, ``signoff/pending`` empty;
+       worst tied pin at SS 38.71 ps (``u_lane3``) and 38.20 ps (``u_lane0``); every own check, the
+       correlation and the checkout-file check pass; ``make handoff``
+     - lane +24.8, readout +44.5, top +25.2; flat +25.14
+     - 0
+     - lane +5.9, readout +5.6, top +10.0; flat +5.58 / +5.58
+     - 0
+     - 0
+     - 70,711 die (strip); 131,469 placed cells
