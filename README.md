@@ -220,8 +220,8 @@ It runs the reference model's own tests, the four-state reset check, `signoff ru
 lock,design,bench,coverage,mutants` on every level, the ECO revisions' patched sources and benches, the
 flow of the lane through placement with its constraint, supply and floorplan checks, and `signoff run
 --early` on every level. `.ci/run` installs what the machine image lacks and calls it. It passed on a clean
-clone of commit 526788c with an empty HOME ("ci: 4 passed, 0 failed", 10.4 minutes, after run 042),
-and left no file outside `build/`; the commits after it change documents only.
+clone of commit f29fe09, the records of run 044, with an empty HOME ("ci: 4 passed, 0 failed", 5.1
+minutes), and left no file outside `build/`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, then runs `signoff run` on each level of
 the base while the ECO revision is built on it, then on each level of the revision, with the checks of our
