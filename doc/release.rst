@@ -124,7 +124,7 @@ flat timing, and closes the top on the corrected views. The RTL, the function, t
 the two ECOs and every sign-off bar are those of release 1.1. Its closing run, run 041, gave SIGNOFF
 PASS with the release bars on both partitions and on the ECO revision's lane; the top of each revision
 fails the release bars only on the pending tie-net slew row (Pending rows), so release 1.2 is not
-signed off at the top, and release 1.1 stays the signed-off release.
+signed off at the top, and release 1.1 stayed the signed-off release until release 1.3.
 
 What changed
 ~~~~~~~~~~~~

@@ -51,8 +51,8 @@ clone of commit c746192 with `build/` a link to an empty folder (Runs, run 041).
 with the release bars on `vmac_lane`, `vmac_readout` and the ECO revision's lane. The top of each
 revision (`vmac`, and `vmac` after each ECO) passes every check but `electrical`, whose only misses are
 the tie-net slew row then pending (Design review, R45): SIGNOFF OPEN with `--record`, SIGNOFF FAIL with `--release`, which
-allows nothing open. So release 1.2 is not signed off at the top, and release 1.1 stays the signed-off
-release. Every check of our own passed on both revisions, the correlation included, and `make handoff`
+allows nothing open. So release 1.2 is not signed off at the top, and release 1.1 stayed the signed-off
+release until release 1.3. Every check of our own passed on both revisions, the correlation included, and `make handoff`
 wrote the views of both revisions.
 
 Release 1.2 writes the timing views with the project's own writer on OpenSTA: a late and an early view
