@@ -92,6 +92,46 @@ remove_fillers
 global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion.rpt]
 source $::env(ECO_PATCH)
 
+# NEW GATES BESIDE THEIR FAR START LOAD
+# The patch puts a new cell at the mean of the pins that it joins, so a gate whose inputs come from many
+# new cells can stand far from the one start pin that it drives. A new gate whose output has a single load,
+# a start cell's pin more than 40 um away, moves beside that pin, as the far-load rule below keeps a start
+# driver's new loads within the same reach. In run 046 the blanked-samples gate in front of bc_mac_acc/D
+# stood 80 um from it, behind a far-load buffer 65 um back, and the top with guard overflow missed setup
+# at SS by 0.8 ps there. New flops keep their place, which their scan links were chosen for.
+set near_reach [ord::microns_to_dbu 40.0]
+set gates_moved 0
+foreach inst $added {
+  set output ""
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isClocked]} {
+      set clocked 1
+    }
+  }
+  if {$clocked || $output eq "" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] || [dict exists $new_cells [[[lindex $loads 0] getInst] getName]]} continue
+  set load [lindex $loads 0]
+  lassign [$output getAvgXY] - x y
+  lassign [$load getAvgXY] - load_x load_y
+  if {abs($load_x - $x) + abs($load_y - $y) <= $near_reach} continue
+  lassign [$inst getLocation] cell_x cell_y
+  $inst setLocation [expr {$cell_x + $load_x - $x}] [expr {$cell_y + $load_y - $y}]
+  incr gates_moved
+  puts $report [format "new gate %s moved beside %s/%s, %.1f um away" [$inst getName] [[$load getInst] getName] \
+    [[$load getMTerm] getName] [ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]]
+}
+puts $report "new gates moved beside their start load $gates_moved"
+
 # PORT BUFFERS
 # The base buffered every input port that it read (buffer_ports). A port that it left unread and the patch
 # now reads gets a buffer of the same kind, so that no port meets logic directly.

@@ -64,10 +64,10 @@ except = ["guard_overflow_*", "g_status[1].g_relay.clear_stage[2]", "g_status[1]
           "u_regs.guard_flag[0]", "u_regs.guard_flag[1]", "u_regs.guard_flag[2]", "u_regs.guard_flag[3]",
           "_11835_", "_11836_", "_11837_", "_11838_", "_11840_", "_11841_", "_11842_", "_11843_", "_11844_",
           "_11845_", "_11846_", "_11847_", "_11848_", "_11849_", "_11850_", "_11851_", "_11852_", "_11853_",
-          "_11854_", "_11855_", "cof_addr[4]", "cof_last[0]", "g_status[3].g_relay.clear_stage[9]",
-          "relay_hub_busy", "relay_queue_level[7]", "smp_push[1]", "smp_push[2]", "tok_word[5]",
-          "tok_word[8]", "u_hub.cof_in_valid", "u_hub.token_entry[221]", "u_hub.token_ready[2]", "u_lane0",
-          "u_lane1", "u_lane2", "u_lane3", "u_regs.held_rdata[10]", "u_regs.held_rdata[11]",
+          "_11854_", "_11855_", "cof_addr[4]", "cof_bank[1]", "g_status[3].g_relay.clear_stage[9]",
+          "mac_valid[0]", "relay_hub_busy", "relay_queue_level[7]", "smp_push[2]", "tok_word[5]",
+          "u_hub.cmd_in[17]", "u_hub.cof_in_valid", "u_hub.token_entry[186]", "u_hub.token_entry[218]",
+          "u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_regs.held_rdata[10]", "u_regs.held_rdata[11]",
           "u_regs.held_rdata[8]", "u_regs.held_rdata[9]", "u_regs.special_flag[2]"]
 reason = "ECO cells and flops on existing clock leaves, changed lane and read data inputs, scan neighbours of the new flops, and swept dead gates"
 
