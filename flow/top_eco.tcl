@@ -101,18 +101,23 @@ detailed_route \
 # estimated wires, and one BUFx2 left to drive a 160 um detour came out at 0.351 ns (run 019), so these
 # rounds keep a fifth of the limits back. Setup and hold are repaired in each round as well, because
 # wires split by the repair cost a scan output 27 ps of setup (run 020).
+proc read_routed_parasitics {tag} {
+  global prefix
+  write_db $prefix.extract.odb
+  exec env IN_ODB=$prefix.extract.odb OUT_SPEF=$prefix.routed.spef THREADS=$::env(THREADS) \
+    FLOW_HOME=$::env(FLOW_HOME) openroad -no_init -exit flow/extract.tcl >& $prefix.extract_$tag.log
+  file delete $prefix.extract.odb
+  foreach scene {ss ff} {
+    read_spef -corner $scene $prefix.routed.spef
+  }
+}
+
 proc electrical_round {round} {
   global block prefix report
   # Extracted from a copy in a session of its own (flow/extract.tcl): extraction in this session rewrites
   # the routed wires, and a round that changes nothing would then leave them in the database (the
   # partitions' first try of run 037 did, and sign-off's drc found thousands of misses).
-  write_db $prefix.extract.odb
-  exec env IN_ODB=$prefix.extract.odb OUT_SPEF=$prefix.routed.spef THREADS=$::env(THREADS) \
-    FLOW_HOME=$::env(FLOW_HOME) openroad -no_init -exit flow/extract.tcl >& $prefix.extract_$round.log
-  file delete $prefix.extract.odb
-  foreach scene {ss ff} {
-    read_spef -corner $scene $prefix.routed.spef
-  }
+  read_routed_parasitics $round
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -170,6 +175,118 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 for {set round 1} {$round <= 6} {incr round} {
   if {![electrical_round $round]} break
 }
+
+# BUFFERS IN THE CHANNELS
+# A net that crosses the strip from a north pin to the south corridor runs some 100 um down a channel
+# beside the partitions. repair_design places its buffer on the net's Steiner tree, which runs over a
+# partition, and legalization puts it back beside the driver; so in run 046 three such nets kept 279 to
+# 312 ps at SS against the rounds' target of 256 ps after six rounds, and the guard-overflow ECO's wire
+# on the next track pushed one of them (_12798_/B) to 322 ps, over the 320 ps limit. Each load pin still
+# above the target gets a BUFx4f at the middle of its net's longest routed segment, which lies in the
+# channel or the corridor, and the touched nets are routed again. A trial on run 046's top took the three
+# pins to 57 to 81 ps. A pin still over the target after two rounds fails the stage.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes ss
+  set text [sta::redirect_string_end]
+  # The design's limit goes back to the cells' own, which it then equals.
+  set_max_transition 320.0 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin slew]} {
+      set net [$::block findNet [get_full_name [[sta::find_pin $pin] net]]]
+      if {[$net getSigType] eq "SIGNAL"} {
+        lappend pins $pin $slew
+      }
+    }
+  }
+  return $pins
+}
+
+proc longest_segment {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  set best ""
+  set best_length -1
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set previous ""
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        lassign $previous x1 y1
+        lassign $point x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        if {$length > $best_length} {
+          set best_length $length
+          set best [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+        }
+      }
+      set previous $point
+    }
+  }
+  return $best
+}
+
+# The cells' max_transition at SS is 320 ps (the libraries' default_max_transition and every pin's own).
+set slew_target [expr {0.8 * 320.0}]
+set channel_buffers 0
+set placed [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  read_routed_parasitics channel_$round
+  set over [slew_violators $slew_target]
+  if {![llength $over]} break
+  if {$round == 3} {
+    error "pins still over the slew target of $slew_target ps after the channel buffers: $over"
+  }
+  global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion_channel_$round.rpt]
+  set nets [dict create]
+  foreach {pin slew} $over {
+    set net [$block findNet [get_full_name [[sta::find_pin $pin] net]]]
+    if {[dict exists $nets [$net getName]]} continue
+    if {[$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      error "$pin: over the slew target on a net without a routed signal wire"
+    }
+    lassign [longest_segment [$net getWire]] x y
+    incr channel_buffers
+    # insert_buffer appends a number to the name that it is given.
+    set name channel_buffer_$channel_buffers
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[string match ${name}* [[$iterm getInst] getName]]} {
+        set new_net [[[$iterm getInst] findITerm Y] getNet]
+        dict set nets [$new_net getName] $new_net
+      }
+    }
+    puts $report [format "round %d: %s at %.1f ps, a buffer at (%.2f, %.2f) on %s" $round $pin $slew \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$net getName]]
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match channel_buffer_* [$inst getName]] && ![dict exists $placed [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      puts $report [format "round %d: %s legalized at (%.2f, %.2f)" $round [$inst getName] [ord::dbu_to_microns $x] \
+        [ord::dbu_to_microns $y]]
+      dict set placed [$inst getName] 1
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file [congestion_report $prefix.congestion_channel_$round.rpt]
+  detailed_route \
+    -output_drc $prefix.channel_drc_$round.rpt \
+    -verbose 1
+}
+puts $report "channel buffers added $channel_buffers"
 
 # FILL AND SUPPLIES
 # global_connect leaves the dont_touch trunk, driver and group stages of the tree stage alone, so their

@@ -133,18 +133,144 @@ The guard-overflow lane ECO ran on the lane: 24 new cells from the cones (8 flop
 three delay cells, 28 cells added and none moved (run 044: 27), 66 nets rerouted. ``make eco-frozen``'s
 writer gives the lane configuration the same 17 names as before. The blanked-samples top's cones changed
 the same endpoint as in 1.3, and its except list, written from this run's report, names other scan
-neighbours of the new flops (``u_hub.token_entry[133]`` and five more in place of five); it was routing
-when this record was written. The guard-overflow top and its except list are to come.
+neighbours of the new flops (``u_hub.token_entry[133]`` and five more in place of five).
+
+With the ECO route as it stood at commit bd3db33, the blanked-samples top's final report read +2.4 ps of
+setup at SS at ``bc_mac_acc/D``, and the guard-overflow top built on it -0.8 ps at the same pin (flow's
+timing, which equals sign-off's on these layouts). The new gate in front of ``bc_mac_acc/D``
+(``blank_samples_cell_1``, an OA211) stood at (366.1, 11.1), 80 um east of its flop at (286.6, 10.3),
+because the patch puts a new cell at the mean of the pins that it joins and two of its nets come from the
+hub's new flops; its input from the start gate ``_12843_`` beside the flop went 65 um east behind a
+far-load buffer and its output 80 um back. In run 044 the same gate stood at (368.8, 10.5) with its flop
+at (304.7, 10.5), and the path had some 70 ps more. The ECO route now moves a new gate whose output has a
+single load, a start pin more than 40 um away, beside that pin (commit e745c6b), the mirror of the
+far-load rule. It moved that gate in the blanked-samples top and two gates
+(``guard_overflow_cell_7`` and ``_10``, 64.7 and 59.0 um from ``u_lane2`` and ``u_lane3``'s
+``status_clear[2]``) in the guard-overflow top, and none in the lane. The ECO stages were then run again
+on the same base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - cells added (delay, repair)
+     - flow's final report, setup SS / hold FF
+     - ``signoff run --only`` (slack, corners, electrical, parasitics, frozen)
+   * - blanked samples, ``vmac``
+     - 50 (5, 1)
+     - +17.2 / +8.6 ps
+     - PASS (5 passed): +14.6 / +8.6 ps
+   * - guard overflow, ``vmac_lane``
+     - 28 (3, 0), 0 moved
+     - +20.3 / +7.3 ps
+     - not run
+   * - guard overflow, ``vmac``
+     - 104 (15, 12), 20 start cells removed
+     - +16.4 / +7.6 ps
+     - FAIL (4 passed; ``electrical``): +15.5 / +7.6 ps
+   * - base, ``vmac``
+     - (the base top of this run)
+     - +17.9 / +9.6 ps
+     - PASS (4 passed, without frozen): +16.3 / +9.6 ps
+
+The guard-overflow top's ``electrical`` failed on one pin: ``_12798_/B`` at 0.3221 ns against 0.32 ns at
+SS (func and shift). Its net, ``net3000``, runs from the BUFx2 ``wire3002`` at the north edge (326.8,
+106.3) to the hub at (323.8, 10.1), 161 um of M2 and M3 down the channel at x = 292.8 um; in the base it
+reads 310.5 ps, and so do two more of the same kind (``u_hub.cof_in_sop/D`` 312.2 ps, ``place1765/A``
+279.3 ps), above the 256 ps that the top's electrical rounds aim at, after all six rounds. The ECO's new
+net ``guard_overflow_net_87`` runs on the next M2 track for 16 um and adds 1.6 fF of coupling (29.3
+against 28.5 fF in all), which takes the pin over. The flow's final report of that top lists the same
+pin (``6_final.electrical.txt``); no ECO stage fails on it. The base's rounds cannot mend these nets:
+repair_design sizes its buffer on the net's Steiner tree, which runs over a partition, and legalization
+puts it back beside the driver, so each round adds two buffers at the north edge and the same three pins
+come back. The closing run (run 047, commit e745c6b) had started before this was found, so it carries
+the same pin; the fix (a buffer in the channel, below) came after it.
+
+The guard-overflow top's except list, written from this run's report by ``make eco-frozen``, names 58
+cells; it changed against the committed one (``cof_bank[1]``, ``mac_valid[0]``, ``u_hub.cmd_in[17]``,
+``u_hub.token_entry[186]`` and ``[218]`` in place of five other scan neighbours), and the run of its
+cones on the moved-gate base gave the same names.
 
 The metal-only change
 ---------------------
 
-Not reached. On a scratch copy of run 044's guard-overflow top with spares added over its placed cells
-(a test of the mapping only), ``flow/eco_spares.py`` found one changed endpoint (``error_opcode/D``) and
-the new register ``u_cmd_ingest.in_nop``, and mapped the cones onto 7 spare gates (three NOR2, three NAND2,
-one inverter) and a spare flop on a leaf of ``clk``, with 7 new nets and one start cell rewired. The
-review's reading of that path (Design review, R48) needs a spare delay cell for hold, which the route
-stage adds.
+On the guard-overflow top above (with the moved gates), ``flow/eco_spares.py`` found one changed endpoint
+(``error_opcode/D``) and the new register ``u_cmd_ingest.in_nop``, and mapped them onto 8 spares:
+
+.. code-block:: text
+
+   register u_cmd_ingest.in_nop: spare spare_22_SDFHx1_0 on clknet_leaf_11_clknet_group_u_lane0
+   spare spare_25_NOR2x1_0: NOR2x1_ASAP7_75t_L at (0.97, 95.17), farthest start pin on its nets 12.9 um
+   spare spare_16_NOR2x1_0: NOR2x1_ASAP7_75t_L at (6.97, 98.42), farthest start pin on its nets 14.2 um
+   spare spare_16_NAND2x1_1: NAND2x1_ASAP7_75t_L at (6.48, 98.42), farthest start pin on its nets 0.0 um
+   spare spare_22_INVx1_0: INVx1_ASAP7_75t_L at (4.72, 80.59), farthest start pin on its nets 0.0 um
+   spare spare_15_NAND2x1_1: NAND2x1_ASAP7_75t_L at (4.48, 74.11), farthest start pin on its nets 47.6 um
+   spare spare_20_NAND2x1_1: NAND2x1_ASAP7_75t_L at (6.97, 55.22), farthest start pin on its nets 40.6 um
+   spare spare_20_NOR2x1_0: NOR2x1_ASAP7_75t_L at (6.70, 56.02), farthest start pin on its nets 0.0 um
+   spare spare_22_SDFHx1_0: flop at (4.72, 80.33)
+   start cells rewired 1: error_opcode
+
+(0.0 um: the gate's nets join only other spares.) The route stage (``flow/eco_metal.tcl``) put the spare
+delay cell ``spare_22_HB4xp67_0`` at (4.54, 81.00) in front of the new register's D (hold at FF 10.1 ps
+before the route), rerouted 24 nets, found no antenna violation and reported "cells added 0, removed 0,
+moved or resized 0 of 403036". Nine spares are used in all: seven gates, one flop and one delay cell. The
+new nets carry 56.0 um of wire and the eight start nets that gained loads 28.9 um more, 84.9 um in all
+(routed lengths read from both layouts). The touched paths, worst slack through each start net before
+and after (flow's timing on the final layouts, setup at SS / hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (driver)
+     - loads before, after
+     - guard-overflow top
+     - metal-only revision
+   * - ``net1802`` (``input1802``, ``cmd_data`` bit)
+     - 1, 2
+     - +16.4 / +31.9 ps
+     - +11.6 / +24.1 ps
+   * - ``net1803`` (``input1803``)
+     - 3, 4
+     - +34.3 / +18.6 ps
+     - +27.1 / +20.8 ps
+   * - ``net1801`` (``input1801``)
+     - 2, 3
+     - +49.6 / +28.8 ps
+     - +45.7 / +29.9 ps
+   * - ``net1800`` (``input1800``)
+     - 2, 3
+     - +58.4 / +29.1 ps
+     - +52.3 / +31.5 ps
+   * - ``net1691``, ``_07042_``, ``net1671``
+     - 2, 2, 11; one more each
+     - +432.3, +780.3, +712.8 / +65.6, +41.0, +49.9 ps
+     - +437.0, +773.8, +707.4 / +75.6, +45.3, +51.8 ps
+   * - ``spare_22_SDFHx1_0_scan_qn`` (its scan link)
+     - 1, 2
+     - +895.9 / +16.6 ps
+     - +815.5 / +20.9 ps
+   * - ``error_opcode/D``, ``spare_22_SDFHx1_0/D``
+     - endpoints
+     - +740.9 / +35.8 ps; spare unused
+     - +727.4 / +37.9 ps; +35.1 / +24.1 ps
+
+The new loads on the opcode bits cost ``command_token_op[1]`` 4.8 ps (the top's worst path, now +11.6 ps)
+and ``command_valid`` 7.2 ps (+27.1 ps). ``signoff run --only`` on the metal-only configuration:
+``structure``, ``equiv`` (the patched RTL's netlist) and ``frozen`` (``base_layers``, ports, pins, pin
+order, outline; cells added, removed, resized and moved goals of 0) PASS; ``slack`` PASS at +10.7 / +7.6
+ps; ``electrical`` FAIL on the guard-overflow top's pin ``_12798_/B`` (0.3221 ns), which the change does
+not touch. Excerpt: ``runs/excerpts/046_signoff_nop_opcode_only.txt``.
+
+Channel buffers
+---------------
+
+The top's ECO stage now ends with a step of its own: each load pin still above the rounds' target after
+them gets a BUFx4f at the middle of its net's longest routed segment (in the channel or the corridor), the
+touched nets are routed again, and a pin still above the target after two such rounds fails the stage. A
+trial of the step on this run's base top (a copy, at 4 threads) put buffers at (291.33, 58.86), (291.33,
+59.94) and (75.82, 10.26) and read the three pins at 56.5, 59.8 and 80.7 ps at SS; setup at SS went from
++17.9 to +18.2 ps (``u_lane3/scan_in[1]`` from +19.6 to +56.4 ps) and hold at FF stayed +9.6 ps. The base
+top, both ECO tops and the metal-only change are being built again with the step (below).
 
 Not checked in this run: sign-off of the top and of the three revisions, flat timing, the correlation,
 scan shift, the four-state check, ``make handoff``. The run's checkout had ``flow/cell_breakdown.py``
