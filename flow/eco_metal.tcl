@@ -69,13 +69,50 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.10
 
 # PATCH
-# New nets are timed without wires until the route, which reads their hold at FF on the safe side.
+# New nets are timed without wires until the route, so before it their setup reads better and their hold
+# worse than on the routed wires.
 global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion.rpt]
 source $::env(ECO_PATCH)
 
-# HOLD ON THE CHANGED INPUTS
+# Each changed input's slack in the report; the number of inputs that miss setup or hold.
+proc endpoint_misses {when} {
+  global endpoints report
+  set misses 0
+  foreach endpoint [lsort -unique $endpoints] {
+    lassign $endpoint cell pin
+    set setup [pin_slack $cell/$pin max ss]
+    set hold [pin_slack $cell/$pin min ff]
+    puts $report [format "%s/%s %s: setup at SS %.1f ps, hold at FF %.1f ps" $cell $pin $when $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+# Setup only gets worse on the wires, so an input that misses it already fails here.
+set misses 0
+foreach endpoint [lsort -unique $endpoints] {
+  lassign $endpoint cell pin
+  if {[pin_slack $cell/$pin max ss] < 0} {
+    incr misses
+  }
+}
+endpoint_misses "before the route"
+if {$misses} {
+  error "$misses changed inputs miss setup at SS before the route, see $prefix.txt"
+}
+
+# INCREMENTAL ROUTE
+end_incremental_route
+route_detail $prefix.route.log
+
+# HOLD ON THE ROUTED WIRES
 # A metal-only change can add no delay cell, so a changed input that misses hold at FF by the flow's
-# 10 ps margin gets the nearest free spare delay cell in front of it, as often as it needs.
+# 10 ps margin on the extracted routes gets the nearest free spare delay cell in front of it, and the
+# nets that it joins are routed again, at most four rounds. Judged before the route, without wires, the
+# new register's input of run 046 on the base with channel buffers took two HB4xp67 for 44.7 ps of hold
+# and then missed setup by 56.8 ps on the routed wires; with one, the first base's route read 24.1 ps.
 proc free_spare_delay {x y} {
   set best ""
   foreach inst [$::block getInsts] {
@@ -91,47 +128,63 @@ proc free_spare_delay {x y} {
   }
   return $best
 }
+
+# The routed wires, extracted from a copy in a session of its own (flow/extract.tcl), since extraction
+# rewrites the wires of the database that it reads.
+proc read_routed_parasitics {round} {
+  global prefix
+  write_db $prefix.extract.odb
+  exec env IN_ODB=$prefix.extract.odb OUT_SPEF=$prefix.routed.spef THREADS=$::env(THREADS) \
+    FLOW_HOME=$::env(FLOW_HOME) openroad -no_init -exit flow/extract.tcl >& $prefix.extract_$round.log
+  file delete $prefix.extract.odb
+  foreach scene {ss ff} {
+    read_spef -corner $scene $prefix.routed.spef
+  }
+}
+
 set hold_margin 10.0
 set delay_spares 0
-foreach endpoint [lsort -unique $endpoints] {
-  lassign $endpoint cell pin
-  for {set round 0} {$round < 4} {incr round} {
-    if {[pin_slack $cell/$pin min ff] >= $hold_margin} break
+for {set round 1} {$round <= 5} {incr round} {
+  read_routed_parasitics $round
+  set needed {}
+  foreach endpoint [lsort -unique $endpoints] {
+    lassign $endpoint cell pin
+    if {[pin_slack $cell/$pin min ff] < $hold_margin} {
+      lappend needed $endpoint
+    }
+  }
+  if {![llength $needed]} break
+  if {$round == 5} {
+    error "changed inputs still under the hold margin after four rounds of spare delay cells: $needed"
+  }
+  set touched [dict create]
+  global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion_hold_$round.rpt]
+  foreach endpoint $needed {
+    lassign $endpoint cell pin
     set load [[$block findInst $cell] findITerm $pin]
     lassign [$load getAvgXY] - x y
     set spare [free_spare_delay $x $y]
     if {$spare eq ""} {
       error "no free spare delay cell for $cell/$pin"
     }
+    puts $report [format "round %d: %s/%s hold at FF %.1f ps on the routed wires, spare delay cell %s at (%.2f, %.2f)" \
+      $round $cell $pin [pin_slack $cell/$pin min ff] [$spare getName] {*}[lmap value [$spare getLocation] {ord::dbu_to_microns $value}]]
     set delayed $::env(ECO_NAME)_delay_$delay_spares
     eco_connect [$spare getName] A [[$load getNet] getName]
     eco_net $delayed
     eco_connect [$spare getName] Y $delayed
     eco_connect $cell $pin $delayed
     incr delay_spares
-    lassign [$spare getLocation] spare_x spare_y
-    puts $report [format "%s/%s: spare delay cell %s at (%.2f, %.2f)" $cell $pin [$spare getName] \
-      [ord::dbu_to_microns $spare_x] [ord::dbu_to_microns $spare_y]]
   }
+  end_incremental_route
+  route_detail $prefix.route_hold_$round.log
 }
 puts $report "spare delay cells used $delay_spares"
-set misses 0
-foreach endpoint [lsort -unique $endpoints] {
-  lassign $endpoint cell pin
-  set setup [pin_slack $cell/$pin max ss]
-  set hold [pin_slack $cell/$pin min ff]
-  puts $report [format "%s/%s before the route: setup at SS %.1f ps, hold at FF %.1f ps" $cell $pin $setup $hold]
-  if {$setup < 0 || $hold < 0} {
-    incr misses
-  }
-}
-if {$misses} {
-  error "$misses changed inputs miss setup or hold with spares alone, see $prefix.txt"
-}
 
-# INCREMENTAL ROUTE
-end_incremental_route
-route_detail $prefix.route.log
+# The changed inputs on the routed wires, which the final report judges again with the rest.
+if {[endpoint_misses "on the routed wires"]} {
+  error "changed inputs miss setup or hold on the routed wires, see $prefix.txt"
+}
 
 # ANTENNAS
 # A diode is a cell, so a metal-only change has none to give. A violation fails the stage.
