@@ -907,10 +907,12 @@ are mapped to the spares' NAND2, NOR2, AOI21, OAI21 and inverter (Yosys and
 ABC), each gate to the nearest free spare of its kind, and a new register to
 the nearest free spare flop on a leaf of its clock. Where two start nets hold
 the same function, the one that an input port drives directly is passed
-over, so that a new path keeps the port's hold delay cells. A changed input
-that then misses hold at FF by the flow's 10 ps margin gets the nearest free
-spare delay cell in front of it, and the stage fails if a changed input still
-misses setup or hold. The gates that only fed the old function stay in
+over, so that a new path keeps the port's hold delay cells. Hold is judged
+on the extracted routes, since without wires a new path reads too little hold
+and too much setup: a changed input under the flow's 10 ps margin at FF gets
+the nearest free spare delay cell in front of it and is routed again, in
+rounds, and the stage fails if a changed input misses setup before the route,
+or setup or hold on the routed wires. The gates that only fed the old function stay in
 place, unloaded. The touched nets are routed again from new guides, the
 router may move wires beside them, and the fill is left alone. The stage
 fails if any cell was added, removed, moved or resized, or an antenna rule

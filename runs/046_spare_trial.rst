@@ -269,9 +269,55 @@ them gets a BUFx4f at the middle of its net's longest routed segment (in the cha
 touched nets are routed again, and a pin still above the target after two such rounds fails the stage. A
 trial of the step on this run's base top (a copy, at 4 threads) put buffers at (291.33, 58.86), (291.33,
 59.94) and (75.82, 10.26) and read the three pins at 56.5, 59.8 and 80.7 ps at SS; setup at SS went from
-+17.9 to +18.2 ps (``u_lane3/scan_in[1]`` from +19.6 to +56.4 ps) and hold at FF stayed +9.6 ps. The base
-top, both ECO tops and the metal-only change are being built again with the step (below).
++17.9 to +18.2 ps (``u_lane3/scan_in[1]`` from +19.6 to +56.4 ps) and hold at FF stayed +9.6 ps.
 
-Not checked in this run: sign-off of the top and of the three revisions, flat timing, the correlation,
-scan shift, the four-state check, ``make handoff``. The run's checkout had ``flow/cell_breakdown.py``
+The base top's ECO stage then ran again with the step (commit bd7e46c, 2,901 s at 8 threads beside the
+closing run), and the three ECO tops after it:
+
+.. code-block:: text
+
+   round 1: u_hub.cof_in_sop/D at 312.2 ps, a buffer at (292.83, 60.02) on net2999
+   round 1: _12798_/B at 310.5 ps, a buffer at (292.80, 58.73) on net3000
+   round 1: place1765/A at 279.2 ps, a buffer at (75.79, 11.93) on net374
+   round 1: channel_buffer_33005 legalized at (75.82, 10.26)
+   round 1: channel_buffer_23004 legalized at (291.33, 58.86)
+   round 1: channel_buffer_13003 legalized at (291.33, 59.94)
+   channel buffers added 3
+
+The top has 8,535 placed cells without spares (the strip 131,494). With the buffers the new register of
+the metal-only change read -24.1 ps of hold at FF without wires, so the route stage as it stood put two
+spare HB4 in front of it (44.7 ps of hold, 1.7 ps of setup before the route) and its final report read
+-56.8 ps of setup at SS there; the stage had not failed, since it judged the changed inputs only before
+the route. It now judges hold on the extracted routes and fails on a miss after the route (commit
+6f9550b). On the routed wires the register read -11.3 ps of hold, took one spare delay cell
+(``spare_22_HB4xp67_0``), and read +34.1 / +24.3 ps after its reroute (``error_opcode/D`` +727.2 /
++38.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - flow's final report, setup SS / hold FF
+     - ``signoff run --only`` (slack, corners, electrical, parasitics; frozen on the revisions)
+   * - base, ``vmac``
+     - +18.2 / +8.8 ps
+     - PASS (4 passed): +16.5 / +8.8 ps
+   * - blanked samples, ``vmac``
+     - +17.2 / +8.6 ps
+     - PASS (5 passed): +16.2 / +8.6 ps
+   * - guard overflow, ``vmac``
+     - +16.3 / +7.4 ps
+     - PASS (5 passed): +15.4 / +7.4 ps
+   * - metal-only, ``vmac``
+     - +11.5 / +7.4 ps
+     - PASS (7 passed, with structure and equiv): +10.6 / +7.4 ps
+
+No pin is over its slew limit at any of the four tops. The blanked-samples and guard-overflow tops'
+except lists written from these cones equal the committed ones (17 and 58 names), and so does the lane's
+(17). The top's hold at FF falls 0.8 ps with the buffers (``u_regs.special_flag[0]/D``, its capture
+clock 0.9 ps later). With these commits this run is a complete build of the stage inputs at commit
+6f9550b, and the closing run of release 1.4 is still to be run on them.
+
+Not checked in this run: the full sign-off of any top or revision (only the ``--only`` runs above),
+flat timing, the correlation, scan shift, the four-state check, ``make handoff``. The run's checkout had ``flow/cell_breakdown.py``
 replaced by the next commit's (a report, which no stage reads).
