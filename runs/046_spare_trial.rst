@@ -291,7 +291,8 @@ spare HB4 in front of it (44.7 ps of hold, 1.7 ps of setup before the route) and
 the route. It now judges hold on the extracted routes and fails on a miss after the route (commit
 6f9550b). On the routed wires the register read -11.3 ps of hold, took one spare delay cell
 (``spare_22_HB4xp67_0``), and read +34.1 / +24.3 ps after its reroute (``error_opcode/D`` +727.2 /
-+38.9 ps).
++38.9 ps). Picture of the change in the west bay: ``runs/vmac_metal_change_046.png`` (``make
+eco-picture``: the used spares and the nets that the change joined highlighted).
 
 .. list-table::
    :header-rows: 1
