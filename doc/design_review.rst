@@ -9,8 +9,11 @@ come from later reviews of the changed plan, R25 onwards from the review of the
 outline at 6:1, R32 onwards from the review of the area and power recovery
 (scan order by clock gate, hop margin, minimum input budgets, M7 on its track
 grid), R39 onwards from the review of the timing models, R45 onwards
-from the review of the bays and ties of release 1.3, and R48 onwards from the
-review of the spare cells of release 1.4.
+from the review of the bays and ties of release 1.3, R48 onwards from the
+review of the spare cells of release 1.4, and R56 onwards from the review of
+the three route changes that followed run 046 (a new gate beside its far start
+load, buffers in the top's channels, the metal-only change's hold on routed
+wires).
 
 .. list-table::
    :header-rows: 1
@@ -545,3 +548,71 @@ review of the spare cells of release 1.4.
        stage bypasses each delay cell whose loads keep the 10 ps margin at FF
        without it.
      - Runs, run 046 (the top's worst path)
+   * - R56
+     - The metal-only stage judged only the changed inputs. In run 046 the
+       change hung a NOR2 on ``net1802``, the port buffer of ``cmd_data[62]``
+       (13.1 to 16.4 um of wire), and the top's worst path,
+       ``command_token_op[1]``, fell from +16.26 to +11.51 ps and
+       ``command_valid`` from +34.21 to +27.01 ps, unseen by the stage; a few
+       um more would have passed it with the worst path negative.
+     - serious
+     - The stage records the worst setup and hold through every start net that
+       the patch joins, and the design's, before the change, reports them
+       again on the routed wires and fails on a negative one.
+     - Runs, run 046 (the metal-only change)
+   * - R57
+     - A channel buffer went in with ``insert_buffer -net``, which puts every
+       load of the net behind it, and nothing was timed after it. On a net
+       with a load near the driver that load would go out to the channel and
+       back through a BUFx4f (42.6 ps at SS in run 046).
+     - serious
+     - Only the pins over the target go behind the buffer (``-load_pins``),
+       and the stage reports setup and hold after the buffers.
+     - Runs, run 046 (channel buffers)
+   * - R58
+     - Nothing made the buffer land on its wire. The longest segment can run on
+       M7 over a partition, where no row is: a midpoint near a lane's centre,
+       such as (217, 58) in ``u_lane1``, is 46 um from any row, and
+       legalization reaches about 27 um. The router also breaks a run into
+       jogs (``channel_buffer_3_net3003`` crosses 72 um in seven M4 pieces),
+       so the longest piece is a poor stand-in for the middle.
+     - serious
+     - A segment whose middle lies over a partition's box is passed over, and
+       the stage fails if legalization moves a buffer more than 5 um. The
+       middle of the longest piece stays the place; the half-length point
+       along the route to the failing pin is not used.
+     - Runs, run 046 (channel buffers)
+   * - R59
+     - The ECO route moves a new gate beside its far start load whatever its
+       slack: it moved two inverters of guard overflow whose loads have 714 and
+       725 ps of setup (two repair BUFx10 followed), and in blanked samples
+       the move left a far-load BUFx2 driving 111.3 um and an OR3x1 driving
+       82.4 um, although no path got longer.
+     - minor
+     - None in release 1.4. repair_design treats the new nets with a fifth of
+       the limits held back, and sign-off's ``electrical`` passes on both ECO
+       tops.
+     - Runs, run 046 (the ECO revision)
+   * - R60
+     - The metal-only stage takes the nearest free spare delay cell however far
+       it is, and does not check before adding an HB4 (about 78 ps at SS) that
+       setup can carry it: a second HB4 at ``spare_22_SDFHx1_0/D`` would take it
+       from +34.1 to about -44 ps.
+     - minor
+     - None beyond the stage's failure on a setup miss on the routed wires.
+     - Runs, run 046
+   * - R61
+     - A changed input with no timed path reads 1e6 ps and passed the stage's
+       test (the lane ECO reports ``_45396_/A`` so).
+     - minor
+     - The metal-only stage counts it as a miss. The functional ECO stages
+       still report it without failing.
+     - Runs, run 046
+   * - R62
+     - The channel step read its slew report by one pattern, so a changed
+       format would read as no pin over the target; pins on clock nets were
+       dropped without a word.
+     - minor
+     - An unparsed line fails the stage, and a clock pin over the target is
+       reported and left to the tree.
+     - Runs, run 046 (channel buffers)

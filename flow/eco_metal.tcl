@@ -52,16 +52,41 @@ proc eco_endpoint {cell pin} {
 }
 
 # SLACK BEFORE
-# The patch's changed inputs, read from it ahead of the change, as the start times them.
+# The patch's changed inputs and the start nets that it gives new loads, read from it ahead of the change,
+# as the start times them. A start net's paths are those through its driver.
+proc worst_slack {side scene args} {
+  set paths [find_timing_paths {*}$args -path_delay $side -scenes $scene]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+proc start_net_driver {name} {
+  set driver [[$::block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+set start_nets [dict create]
 set stream [open $::env(ECO_PATCH)]
 foreach line [split [read $stream] \n] {
   if {[lindex $line 0] eq "eco_endpoint"} {
     lassign $line - cell pin
     puts $report [format "%s/%s at the start: setup at SS %.1f ps, hold at FF %.1f ps" $cell $pin \
       [pin_slack $cell/$pin max ss] [pin_slack $cell/$pin min ff]]
+  } elseif {[lindex $line 0] eq "eco_connect" && [$block findNet [lindex $line 3]] ne "NULL"} {
+    set name [lindex $line 3]
+    set driver [start_net_driver $name]
+    if {$driver ne "" && ![dict exists $start_nets $name]} {
+      dict set start_nets $name [list [worst_slack max ss -through $driver] [worst_slack min ff -through $driver]]
+    }
   }
 }
 close $stream
+set design_before [list [worst_slack max ss] [worst_slack min ff]]
 
 set top_layer [lindex [split $routing_layers -] end]
 set_routing_layers -signal $routing_layers -clock M4-$top_layer
@@ -83,7 +108,8 @@ proc endpoint_misses {when} {
     set setup [pin_slack $cell/$pin max ss]
     set hold [pin_slack $cell/$pin min ff]
     puts $report [format "%s/%s %s: setup at SS %.1f ps, hold at FF %.1f ps" $cell $pin $when $setup $hold]
-    if {$setup < 0 || $hold < 0} {
+    # An input with no timed path reads 1e6, which must not pass.
+    if {$setup < 0 || $hold < 0 || $setup >= 1e6 || $hold >= 1e6} {
       incr misses
     }
   }
@@ -184,6 +210,26 @@ puts $report "spare delay cells used $delay_spares"
 # The changed inputs on the routed wires, which the final report judges again with the rest.
 if {[endpoint_misses "on the routed wires"]} {
   error "changed inputs miss setup or hold on the routed wires, see $prefix.txt"
+}
+
+# TOUCHED PATHS
+# New loads on a start net slow every path through it, such as the opcode decode's worst path, so each
+# such net's worst setup and hold, and the design's, are judged on the routed wires as well.
+set misses 0
+dict for {name before} $start_nets {
+  set driver [start_net_driver $name]
+  set after [list [worst_slack max ss -through $driver] [worst_slack min ff -through $driver]]
+  puts $report [format "start net %s (%s): setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" $name \
+    [get_full_name $driver] [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+  if {[lindex $after 0] < 0 || [lindex $after 1] < 0} {
+    incr misses
+  }
+}
+set design_after [list [worst_slack max ss] [worst_slack min ff]]
+puts $report [format "design: setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" [lindex $design_before 0] \
+  [lindex $design_after 0] [lindex $design_before 1] [lindex $design_after 1]]
+if {$misses || [lindex $design_after 0] < 0 || [lindex $design_after 1] < 0} {
+  error "the metal-only change leaves a path through a touched start net, or the design, with negative slack, see $prefix.txt"
 }
 
 # ANTENNAS

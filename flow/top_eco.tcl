@@ -194,16 +194,42 @@ proc slew_violators {limit} {
   set_max_transition 320.0 [current_design]
   set pins {}
   foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin slew]} {
-      set net [$::block findNet [get_full_name [[sta::find_pin $pin] net]]]
-      if {[$net getSigType] eq "SIGNAL"} {
-        lappend pins $pin $slew
-      }
+    if {[string trim $line] eq "" || [regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin slew]} {
+      error "unparsed line of the slew report: $line"
+    }
+    set net [$::block findNet [get_full_name [[sta::find_pin $pin] net]]]
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend pins $pin $slew
+    } else {
+      puts $::report [format "%s at %.1f ps on %s net %s, left to the tree" $pin $slew [$net getSigType] [$net getName]]
     }
   }
   return $pins
 }
 
+# The partitions' boxes, over which only M7 runs and no cell can stand
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc over_partition {x y} {
+  foreach box $::partition_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The middle of the longest routed segment that lies beside the partitions
 proc longest_segment {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -221,7 +247,7 @@ proc longest_segment {wire} {
         lassign $previous x1 y1
         lassign $point x2 y2
         set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-        if {$length > $best_length} {
+        if {$length > $best_length && ![over_partition [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]} {
           set best_length $length
           set best [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
         }
@@ -235,7 +261,6 @@ proc longest_segment {wire} {
 # The cells' max_transition at SS is 320 ps (the libraries' default_max_transition and every pin's own).
 set slew_target [expr {0.8 * 320.0}]
 set channel_buffers 0
-set placed [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   read_routed_parasitics channel_$round
   set over [slew_violators $slew_target]
@@ -244,36 +269,52 @@ for {set round 1} {$round <= 3} {incr round} {
     error "pins still over the slew target of $slew_target ps after the channel buffers: $over"
   }
   global_route -start_incremental -congestion_report_file [congestion_report $prefix.congestion_channel_$round.rpt]
-  set nets [dict create]
+  # Only the pins over the target go behind the buffer, so that a load near the driver keeps its path.
+  set loads [dict create]
   foreach {pin slew} $over {
     set net [$block findNet [get_full_name [[sta::find_pin $pin] net]]]
-    if {[dict exists $nets [$net getName]]} continue
-    if {[$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      error "$pin: over the slew target on a net without a routed signal wire"
+    if {[$net getWire] eq "NULL"} {
+      error "$pin: over the slew target on a net without a routed wire"
     }
-    lassign [longest_segment [$net getWire]] x y
+    dict lappend loads [$net getName] $pin
+    puts $report [format "round %d: %s at %.1f ps on %s" $round $pin $slew [$net getName]]
+  }
+  set nets [dict create]
+  set requests [dict create]
+  dict for {net_name pins} $loads {
+    set net [$block findNet $net_name]
+    set point [longest_segment [$net getWire]]
+    if {$point eq ""} {
+      error "$net_name: no routed segment beside the partitions for a buffer"
+    }
+    lassign $point x y
     incr channel_buffers
     # insert_buffer appends a number to the name that it is given.
     set name channel_buffer_$channel_buffers
-    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap pin $pins {sta::find_pin $pin}] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
-    dict set nets [$net getName] $net
+    dict set nets $net_name $net
     foreach iterm [$net getITerms] {
       if {[string match ${name}* [[$iterm getInst] getName]]} {
-        set new_net [[[$iterm getInst] findITerm Y] getNet]
+        set buffer [$iterm getInst]
+        set new_net [[$buffer findITerm Y] getNet]
         dict set nets [$new_net getName] $new_net
+        dict set requests [$buffer getName] [list $x $y]
       }
     }
-    puts $report [format "round %d: %s at %.1f ps, a buffer at (%.2f, %.2f) on %s" $round $pin $slew \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$net getName]]
+    puts $report [format "round %d: a buffer at (%.2f, %.2f) on %s before %d pins" $round \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net_name [llength $pins]]
   }
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[string match channel_buffer_* [$inst getName]] && ![dict exists $placed [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      puts $report [format "round %d: %s legalized at (%.2f, %.2f)" $round [$inst getName] [ord::dbu_to_microns $x] \
-        [ord::dbu_to_microns $y]]
-      dict set placed [$inst getName] 1
+  # A buffer that legalization put far from its wire would not mend the net.
+  dict for {name request} $requests {
+    lassign $request x y
+    lassign [[$block findInst $name] getLocation] placed_x placed_y
+    set shift [ord::dbu_to_microns [expr {abs($placed_x - $x) + abs($placed_y - $y)}]]
+    puts $report [format "round %d: %s legalized at (%.2f, %.2f), %.2f um from its place" $round $name \
+      [ord::dbu_to_microns $placed_x] [ord::dbu_to_microns $placed_y] $shift]
+    if {$shift > 5.0} {
+      error "$name went $shift um from its place on the wire"
     }
   }
   dict for {name net} $nets {
@@ -287,6 +328,9 @@ for {set round 1} {$round <= 3} {incr round} {
     -verbose 1
 }
 puts $report "channel buffers added $channel_buffers"
+puts $report [format "after the channel buffers: setup at SS %.1f ps, hold at FF %.1f ps" \
+  [expr {[[lindex [find_timing_paths -path_delay max -scenes ss] 0] slack] * 1e12}] \
+  [expr {[[lindex [find_timing_paths -path_delay min -scenes ff] 0] slack] * 1e12}]]
 
 # FILL AND SUPPLIES
 # global_connect leaves the dont_touch trunk, driver and group stages of the tree stage alone, so their

@@ -517,13 +517,16 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - readout 352 spare cells beside 18,709 of global placement
    * - 046
-     - all levels, base (in progress)
-     - trial of release 1.4's inputs from a clean clone of bd3db33: spares in every master; the
-       partitions and the guard-overflow lane ECO to their final layouts, every layout check of sign-off
-       ``--only`` passing on both partitions; the top in its electrical round at this record
-     - lane +22.0, readout +38.6 (sign-off ``--only``)
+     - all levels, base, ECO revision and metal-only revision
+     - trial of release 1.4's inputs from a clean clone of bd3db33, continued with the flow of 6f9550b:
+       spares in every master; sign-off ``--only`` passes every layout check of both partitions; three
+       faults found and fixed (a new gate 80 um from ``bc_mac_acc``, -0.8 ps; channel nets left at 97%
+       of the slew limit, 0.3221 ns at the guard-overflow top; two spare delay cells chosen without wires,
+       -56.8 ps), after which sign-off ``--only`` (slack, electrical, frozen) passes on all four tops
+     - lane +22.0, readout +38.6, top +16.5; ECO tops +16.2 / +15.4; metal-only +10.6 (sign-off
+       ``--only``)
      - 0
-     - lane +7.3, readout +5.0
+     - lane +7.3, readout +5.0, top +8.8; ECO tops +8.6 / +7.4; metal-only +7.4
      - 0
      - 0
-     - spares: lane 482, readout 352, top 249; placed cells lane 25,716, readout 20,095
+     - spares: lane 482, readout 352, top 249; placed cells lane 25,716, readout 20,095, top 8,535
