@@ -1,6 +1,37 @@
 Clevedon-VMAC releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into every master and makes one late change, opcode 0 as a no-operation, on
+the metal layers alone (Clevedon-VMAC design plan, Spare cells; Clevedon-VMAC interface, Commands). The
+RTL of the base, its function, the outline, the partition sizes, the method of the two functional ECOs
+and every sign-off bar are those of release 1.3. It is not signed off: its first closing run, run 047,
+left one pin over its slew limit at the guard-overflow top and, through it, at the metal-only top, and
+the fixes came after it (Runs, runs 046 and 047).
+
+What changes
+~~~~~~~~~~~~
+
+- Every master carries spare groups placed after scan stitching: a scan flop for each ungated clock with
+  a flop within 20 um, an INVx1, two NAND2x1, a NOR2x1, an AOI21x1, an OAI21x1, a BUFx4, an HB4xp67 and
+  TIELO ties of at most 8 inputs; the top's channels and corridors take repeater groups. They cover every
+  row within 16 um (25 um in the top's hub stretch, 80 um in its repeater regions), stand FIRM, and
+  ``flow/spares.py`` checks the cover of every final layout. Lane 482, readout 352 and top 249 spares
+  (run 046).
+- The metal-only revision ``nop_opcode`` maps its cones onto free spares and reroutes only the nets that
+  they join. Its sign-off keeps ``base_layers``, the ports, pins, pin order and outline, with no cell
+  added, removed, moved or resized. ``make handoff``, flat timing, scan shift, the four-state check and
+  the correlation cover it as the revision ``metal``.
+- The top's tree stage bypasses delay cells whose loads keep the 10 ps hold margin at FF without them
+  (48 in run 046), which gave ``command_valid``, 1.3's worst path, 10.7 ps back (Design review, R55).
+- The ECO route moves a new gate whose single load is a start pin more than 40 um away beside that pin
+  (commit e745c6b).
+- After run 047: the top's ECO stage ends with buffers in the channels for pins left above the
+  electrical rounds' target (commit bd7e46c), the metal-only stage judges hold on the extracted routes
+  (commit 6f9550b), and both stages fail on the faults of review rows R56 to R62 (commit 4e86676).
+
 Release 1.3
 -----------
 

@@ -54,12 +54,13 @@ proc eco_endpoint {cell pin} {
 # SLACK BEFORE
 # The patch's changed inputs and the start nets that it gives new loads, read from it ahead of the change,
 # as the start times them. A start net's paths are those through its driver.
+# find_timing_paths gives the worst path of each group, so the worst of them is taken.
 proc worst_slack {side scene args} {
   set paths [find_timing_paths {*}$args -path_delay $side -scenes $scene]
   if {[llength $paths] == 0} {
     return 1e6
   }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
+  return [expr {1e12 * [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]}]
 }
 
 proc start_net_driver {name} {

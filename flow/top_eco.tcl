@@ -328,9 +328,10 @@ for {set round 1} {$round <= 3} {incr round} {
     -verbose 1
 }
 puts $report "channel buffers added $channel_buffers"
+# find_timing_paths gives the worst path of each group, so the worst of them is taken.
 puts $report [format "after the channel buffers: setup at SS %.1f ps, hold at FF %.1f ps" \
-  [expr {[[lindex [find_timing_paths -path_delay max -scenes ss] 0] slack] * 1e12}] \
-  [expr {[[lindex [find_timing_paths -path_delay min -scenes ff] 0] slack] * 1e12}]]
+  [expr {1e12 * [tcl::mathfunc::min 1.0 {*}[lmap path [find_timing_paths -path_delay max -scenes ss] {$path slack}]]}] \
+  [expr {1e12 * [tcl::mathfunc::min 1.0 {*}[lmap path [find_timing_paths -path_delay min -scenes ff] {$path slack}]]}]]
 
 # FILL AND SUPPLIES
 # global_connect leaves the dont_touch trunk, driver and group stages of the tree stage alone, so their
