@@ -313,11 +313,44 @@ eco-picture``: the used spares and the nets that the change joined highlighted).
      - +11.5 / +7.4 ps
      - PASS (7 passed, with structure and equiv): +10.6 / +7.4 ps
 
-No pin is over its slew limit at any of the four tops. The blanked-samples and guard-overflow tops'
+No pin is over its slew limit at any of the four tops.
+
+The review of these changes (Design review, R56 to R62) led to commits 4e86676 and 0716d7f: the channel
+buffers take only the pins over the target, pass over segments above a partition and fail far from their
+wire, and the metal-only stage judges every path through the start nets that it joins. The top's ECO
+stage ran once more with 4e86676's script (the final one but for one report line) and the three ECO tops
+after it with the final scripts. The buffers came out as before (1.58 to 1.69 um from their places), and
+the metal-only stage now reports the touched paths itself:
+
+.. code-block:: text
+
+   start net net1802 (input1802/Y): setup at SS 16.6 to 11.8 ps, hold at FF 31.6 to 23.9 ps
+   start net net1803 (input1803/Y): setup at SS 34.5 to 27.3 ps, hold at FF 18.4 to 20.5 ps
+   design: setup at SS 16.6 to 11.8 ps, hold at FF 7.0 to 7.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - flow's final report
+     - ``signoff run --only``, as above
+   * - base, ``vmac``
+     - +18.2 / +8.8 ps
+     - PASS (4 passed): +16.5 / +8.8 ps
+   * - blanked samples, ``vmac``
+     - +17.2 / +8.5 ps
+     - PASS (5 passed): +16.2 / +8.5 ps
+   * - guard overflow, ``vmac``
+     - +16.6 / +7.0 ps
+     - PASS (5 passed): +15.6 / +7.0 ps
+   * - metal-only, ``vmac``
+     - +11.8 / +7.0 ps
+     - PASS (7 passed): +10.9 / +7.0 ps
+
+Excerpt: ``runs/excerpts/046_signoff_tops_final_only.txt``. The blanked-samples and guard-overflow tops'
 except lists written from these cones equal the committed ones (17 and 58 names), and so does the lane's
 (17). The top's hold at FF falls 0.8 ps with the buffers (``u_regs.special_flag[0]/D``, its capture
-clock 0.9 ps later). With these commits this run is a complete build of the stage inputs at commit
-6f9550b, and the closing run of release 1.4 is still to be run on them.
+clock 0.9 ps later). The closing run of release 1.4 is still to be run on these inputs.
 
 Not checked in this run: the full sign-off of any top or revision (only the ``--only`` runs above),
 flat timing, the correlation, scan shift, the four-state check, ``make handoff``. The run's checkout had ``flow/cell_breakdown.py``

@@ -523,10 +523,10 @@ estimates. Each run's record gives its commit, cause and fix.
        faults found and fixed (a new gate 80 um from ``bc_mac_acc``, -0.8 ps; channel nets left at 97%
        of the slew limit, 0.3221 ns at the guard-overflow top; two spare delay cells chosen without wires,
        -56.8 ps), after which sign-off ``--only`` (slack, electrical, frozen) passes on all four tops
-     - lane +22.0, readout +38.6, top +16.5; ECO tops +16.2 / +15.4; metal-only +10.6 (sign-off
-       ``--only``)
+     - lane +22.0, readout +38.6, top +16.5; ECO tops +16.2 / +15.6; metal-only +10.9 (sign-off
+       ``--only``, final inputs)
      - 0
-     - lane +7.3, readout +5.0, top +8.8; ECO tops +8.6 / +7.4; metal-only +7.4
+     - lane +7.3, readout +5.0, top +8.8; ECO tops +8.5 / +7.0; metal-only +7.0
      - 0
      - 0
      - spares: lane 482, readout 352, top 249; placed cells lane 25,716, readout 20,095, top 8,535

@@ -24,18 +24,28 @@ Release 1.4 is in progress and not signed off; release 1.3 (run 044) is the sign
 metal layers alone with them (Clevedon-VMAC design plan, Spare cells). The flow adds the spares after
 scan stitching, in groups that cover every row of a level within a reach (16 um; 25 um in the top's hub
 stretch, 80 um in its repeater regions), each group with a scan flop on its clock where one is near, a
-delay cell and its ties. The metal-only revision `nop_opcode` maps its cones onto free spares and routes
-only the nets that they join, and its sign-off keeps `base_layers`. Run 045 tried the first spare plan on
-the partitions, and run 046 builds release 1.4's inputs (commit bd3db33) from an empty `build/`: its
-partitions carry 482 (lane) and 352 (readout) spare cells beside 25,716 and 20,095 placed cells, and pass
-every layout check of sign-off (`--only`), at +22.0 / +7.3 ps (lane) and +38.6 / +5.0 ps (readout) of
-setup at SS and hold at FF (Runs, runs 045 and 046). Its top carries 249 spares beside 8,532 placed
-cells, so the strip has 131,491 placed cells without spares and 2,529 spares. The closing run of 1.4, one
-`make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from an empty `build/`, has not run, and run 046's
-ECO tops and metal-only change had not finished when this was written. The top's worst
-path in 1.3, `cmd_data[63]` to `command_valid/D`, is the command stream's ingest: a third delay cell on
-the `command_valid` branch that a later hold repair had left surplus cost it 67.7 ps, and the narrower
-west bay was not the cause (Design review, R55). The top's tree stage now bypasses such cells.
+delay cell and its ties: 482 in the lane, 352 in the readout and 249 in the top, beside 25,716, 20,095
+and 8,532 placed cells (strip 131,491 without spares). The metal-only revision `nop_opcode` maps its
+cones onto 8 free spares and one spare delay cell, adds 84.9 um of wire and no cell, and its sign-off
+keeps `base_layers` (Runs, run 046).
+
+Run 047, the first closing run of 1.4 (one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a
+clean clone of commit e745c6b with an empty `build/`, started 02:15 UTC on 2026-12-28), was still running
+when this was written. Its partitions are byte-equal to run 046's, and `vmac_lane` and `vmac_readout`
+gave SIGNOFF PASS with the release bars. From the same inputs, run 046's tries of sign-off (`--only`)
+found its guard-overflow top over the slew limit on one pin (`_12798_/B`, 0.3221 ns against 0.32 ns at
+SS) and its metal-only top on the same pin, so run 047 cannot sign those two off: the top's electrical
+rounds left three nets that cross from the north edge down a channel at 279 to 312 ps, above their 256
+ps target, and one ECO wire on the next track added 1.6 fF. The fixes came after run 047 had started:
+buffers in the channels at the end of the top's ECO stage, a new gate moved beside its far start load
+(for `bc_mac_acc`, which missed setup by 0.8 ps before), the metal-only change's hold judged on the
+extracted routes, and the faults that a review of those changes found (Design review, R56 to R62). Run
+046 continued on those inputs: its four tops pass sign-off `--only` (slack, corners, electrical,
+parasitics; frozen on the revisions; structure and equiv on the metal-only one), with the ECO
+configurations' `[frozen]` except lists unchanged. The top's worst path in 1.3, `cmd_data[63]` to
+`command_valid/D`, is the command stream's ingest: a third delay cell that a later hold repair had left
+surplus cost it 67.7 ps, and the narrower west bay was not the cause (Design review, R55). The top's tree
+stage now bypasses such cells.
 
 Release 1.3 is signed off at every level of both revisions by run 044: one `make signoff
 SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a clean clone of commit 16fc57f with `build/` a link to an
@@ -113,15 +123,26 @@ handoff` in run 044's checkout.
 
 Open in release 1.4:
 
-- the closing run, `make handoff` of the three revisions, and the README, `runs/README.rst` and
-  `runs/signoff.csv` figures from it;
-- the ECO tops' `[frozen]` except lists from run 046's ECO reports (`make eco-frozen`), and the record of
-  the metal-only change (spares used, their distance, the wire added, the touched paths' slack);
-- figures of run 046 below release 1.3's: the readout's setup +38.6 ps (+44.5) and hold +5.0 ps (+5.6),
-  the lane's setup +22.0 ps (+24.8); the worst paths (the readout's `tag_valid` input through two port
-  delay cells, the lane's `rd_data[173]` output from a later clock leaf) touch no spare and move with
-  the placement and the tree; the top's final report reads +17.9 ps on `command_token_op[1]` (1.3 sign-off
-  +25.2 ps on `command_valid`, which now reads +35.9 ps), not yet judged by sign-off;
+- a closing run on the fixed inputs (commit 0716d7f or later), `make handoff` of the three revisions, and
+  the README, `runs/README.rst` and `runs/signoff.csv` figures from it; run 047 on commit e745c6b carries
+  the guard-overflow and metal-only tops' slew miss at `_12798_/B` (0.3221 ns against 0.32 ns);
+- run 046's top was built with the top's ECO stage of commit 4e86676, which differs from the final one
+  by one report line (the slack after the channel buffers, which read one path group's), and its ECO tops
+  and metal-only change on it with the final scripts; its ECO reports gave the committed except lists;
+- the new failure conditions of the ECO and metal-only stages (a changed input without a timed path, a
+  negative touched path, a channel buffer far from its wire, an unparsed slew report) have not yet been
+  seen to fail on a bad input;
+- the functional ECO stages still read a pin's slack from the first path group that reaches it and pass
+  a changed input with no timed path (Design review, R61); the gate move ignores slack (R59) and the
+  metal-only stage bounds neither a spare delay cell's distance nor its cost in setup before adding it
+  (R60);
+- figures below release 1.3's: the readout's setup +38.6 ps (+44.5) and hold +5.0 ps (+5.6), the lane's
+  setup +22.0 ps (+24.8) (sign-off, run 046); the worst paths (the readout's `tag_valid` input through two
+  port delay cells, the lane's `rd_data[173]` output from a later clock leaf) touch no spare and move with
+  the placement and the tree; the top's sign-off setup +16.5 ps on `command_token_op[1]` (1.3: +25.2 ps
+  on `command_valid`, which now reads +36.1 ps) and hold +8.8 ps (+10.0), the ECO tops' hold +8.5 and
+  +7.0 ps (+9.5), and the metal-only top's setup +10.9 ps, whose new loads on the opcode bits cost
+  `command_token_op[1]` 4.8 ps (sign-off `--only`, run 046);
 - the top's spare share, about 2.9% of its placed cells, above the planned 1 to 2%, since its regions
   are strips 3 to 12 um wide.
 
