@@ -7,9 +7,9 @@ Release 1.4
 Release 1.4 puts spare cells into every master and makes one late change, opcode 0 as a no-operation, on
 the metal layers alone (Clevedon-VMAC design plan, Spare cells; Clevedon-VMAC interface, Commands). The
 RTL of the base, its function, the outline, the partition sizes, the method of the two functional ECOs
-and every sign-off bar are those of release 1.3. It is not signed off: its first closing run, run 047,
-left one pin over its slew limit at the guard-overflow top and, through it, at the metal-only top, and
-the fixes came after it (Runs, runs 046 and 047).
+and every sign-off bar are those of release 1.3. It is not signed off. Its first closing run, run 047
+on commit e745c6b, started before run 046 found one pin over its slew limit at the guard-overflow and
+metal-only tops of the same inputs, and the fixes came after it (Runs, run 046).
 
 What changes
 ~~~~~~~~~~~~
