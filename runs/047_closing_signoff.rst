@@ -1,0 +1,55 @@
+Run 047: first closing run of release 1.4
+=========================================
+
+``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`` in a fresh clone of commit e745c6b with
+``build/`` a link to an empty folder, 8 threads a level, two levels at a time, in one invocation from
+02:15 UTC on 2026-12-28. The checkout was not moved. Run 046's trial builds of the fixes (channel buffers,
+metal-only hold on the routed wires) ran beside it until 06:10, two or three jobs of 8 threads on 15
+cores, so its stages took longer than run 044's. The ECO configurations' ``[frozen]`` except lists are
+those written from run 046's ECO reports (commits 9cdfd27 and e745c6b).
+
+Run 046 had found, on the same inputs and after this run had started, that the guard-overflow top and
+the metal-only top built on it miss the slew limit at one pin (``_12798_/B``, 0.3221 ns against 0.32 ns
+at SS). This run carries that miss; the fixes are in later commits (Runs, run 046).
+
+Build
+-----
+
+- The partitions' final databases and GDS and the guard-overflow lane's final database are byte-equal
+  to run 046's (md5).
+- The top's sign-off figures equal those of run 046's first top (setup +16.253 ps, hold +9.56 ps), whose
+  database had been replaced by the trial of the channel buffers before this run's top was done.
+
+Base: sign-off
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``--record``
+     - ``--release``
+     - setup SS / hold FF (ps)
+     - power at TT (mW)
+   * - ``vmac_lane``
+     - PASS (28 passed)
+     - PASS (29 passed)
+     - +22.0 / +7.3
+     - 32.631
+   * - ``vmac_readout``
+     - PASS (28 passed)
+     - PASS (29 passed)
+     - +38.6 / +5.0
+     - 16.554
+   * - ``vmac``
+     - PASS (29 passed)
+     - PASS (30 passed)
+     - +16.3 / +9.6
+     - 151.23 (the strip)
+
+The base with spares is signed off at every level with the release bars (06:58 UTC). Its top has 249
+spares beside 8,532 placed cells.
+
+Not yet in this record: the ECO revision's and the metal-only revision's
+runs, flat timing, the correlation, scan shift, the IR sums, the checkout check and ``make handoff``;
+the run was still going.
