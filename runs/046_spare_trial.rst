@@ -353,9 +353,10 @@ The touched-path check was seen to fail once on a bad input: the metal-only stag
 guard-overflow top and patch with the top's SDC at a 1003.25 ps period (``sed 's/1017\.25/1003.25/'``, 14
 ps tighter, so that ``net1802``'s paths read about +2.6 ps before the change and -2.2 ps after) passed its
 changed inputs and stopped with "the metal-only change leaves a path through a touched start net, or the
-design, with negative slack". The channel step's failures (a buffer more than 5 um from its wire, an
-unparsed line of the slew report) and the metal-only stage's failure on a changed input with no timed
-path have not been seen to fail. The blanked-samples and guard-overflow tops'
+design, with negative slack". Its test of a changed input with no timed path was seen to fail the same
+way, with ``eco_endpoint {spare_11_SDFHx1_0} D`` (a free spare flop, whose D stays on its tie) added to a
+copy of the patch: "changed inputs miss setup or hold on the routed wires". The channel step's failures (a
+buffer more than 5 um from its wire, an unparsed line of the slew report) have not been seen to fail. The blanked-samples and guard-overflow tops'
 except lists written from these cones equal the committed ones (17 and 58 names), and so does the lane's
 (17). The top's hold at FF falls 0.8 ps with the buffers (``u_regs.special_flag[0]/D``, its capture
 clock 0.9 ps later). The closing run of release 1.4 is still to be run on these inputs.

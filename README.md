@@ -131,9 +131,9 @@ Open in release 1.4:
 - run 046's top was built with the top's ECO stage of commit 4e86676, which differs from the final one
   by one report line (the slack after the channel buffers, which read one path group's), and its ECO tops
   and metal-only change on it with the final scripts; its ECO reports gave the committed except lists;
-- three new failure conditions (the metal-only stage's changed input without a timed path, a channel
-  buffer more than 5 um from its wire, an unparsed line of the slew report) have not been seen to fail
-  on a bad input; the metal-only stage's touched-path check has (run 046, at a 14 ps shorter period);
+- two new failure conditions of the channel step (a buffer more than 5 um from its wire, an unparsed
+  line of the slew report) have not been seen to fail on a bad input; the metal-only stage's touched-path
+  check and its test of a changed input without a timed path have (run 046);
 - the functional ECO stages still read a pin's slack from the first path group that reaches it and pass
   a changed input with no timed path (Design review, R61); the gate move ignores slack (R59) and the
   metal-only stage bounds neither a spare delay cell's distance nor its cost in setup before adding it
