@@ -50,6 +50,42 @@ Base: sign-off
 The base with spares is signed off at every level with the release bars (06:58 UTC). Its top has 249
 spares beside 8,532 placed cells.
 
+Checks of the project's own
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - blanked samples
+     - guard overflow
+     - metal-only
+   * - flat timing, setup at SS (func / shift)
+     - PASS +13.07 / +449.79 ps
+     - PASS +17.38 / +449.79 ps
+     - FAIL +12.57 / +206.74 ps, one pin over its slew limit (``_12798_/B`` 322.10 ps)
+     - FAIL +7.81 ps (func), the same pin
+   * - flat timing, hold at TT / FF
+     - +13.40 / +5.03 ps, both modes
+     - +13.40 / +5.03 ps
+     - +13.40 / +5.03 ps
+     - +13.40 ps at TT (FF not yet read)
+   * - scan shift
+     - PASS: lane 2, readout 2, top 12 chains
+     - PASS, 12 chains
+     - PASS: lane 2, top 12 chains
+     - (to come)
+   * - four-state reset check
+     - PASS, 19 outputs, on the RTL of every step
+     -
+     -
+     -
+
+Flat timing's setup at SS fell against release 1.3 (+25.14 ps) to +13.07 ps on the base, below the top's
+sign-off figure (+16.3 ps) with the partitions as views; its hold at FF fell from +5.58 to +5.03 ps.
+Neither path was traced in this run. The shift-mode figure rose from +389.24 to +449.79 ps.
+
 Not yet in this record: the ECO revision's and the metal-only revision's
 runs, flat timing, the correlation, scan shift, the IR sums, the checkout check and ``make handoff``;
 the run was still going.
