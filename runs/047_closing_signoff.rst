@@ -82,9 +82,12 @@ Checks of the project's own
      -
      -
 
-Flat timing's setup at SS fell against release 1.3 (+25.14 ps) to +13.07 ps on the base, below the top's
-sign-off figure (+16.3 ps) with the partitions as views; its hold at FF fell from +5.58 to +5.03 ps.
-Neither path was traced in this run. The shift-mode figure rose from +389.24 to +449.79 ps.
+Flat timing's setup at SS fell against release 1.3 (+25.14 ps) to +13.07 ps on the base, on the top's
+worst path (``cmd_data[62]`` to ``command_token_op[1]``), 3.2 ps below the top's sign-off figure with the
+partitions as views, whose port budgets count from the top registers' mean clock arrival (Design review,
+R43). Its hold at FF, +5.03 ps (1.3: +5.58 ps), is the readout's own path from ``result_imag[22]`` into
+the queue's register file, +5.0 ps in the readout's sign-off. The shift-mode figure rose from +389.24 to
++449.79 ps.
 
 Not yet in this record: the ECO revision's and the metal-only revision's
 runs, flat timing, the correlation, scan shift, the IR sums, the checkout check and ``make handoff``;
