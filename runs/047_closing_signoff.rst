@@ -50,6 +50,24 @@ Base: sign-off
 The base with spares is signed off at every level with the release bars (06:58 UTC). Its top has 249
 spares beside 8,532 placed cells.
 
+ECO revision: sign-off
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``--record``
+     - ``--release``
+     - setup SS / hold FF (ps)
+   * - blanked samples, ``vmac``
+     - PASS (30 passed)
+     - PASS (31 passed)
+     - +14.6 / +8.6 (strip power 151.26 mW)
+
+The blanked-samples top is signed off with the release bars on the base with spares, and its
+``frozen`` check passed with the except list written from run 046's report.
+
 Checks of the project's own
 ---------------------------
 
