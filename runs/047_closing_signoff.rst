@@ -64,9 +64,15 @@ ECO revision: sign-off
      - PASS (30 passed)
      - PASS (31 passed)
      - +14.6 / +8.6 (strip power 151.26 mW)
+   * - guard overflow, ``vmac_lane``
+     - PASS (29 passed)
+     - PASS (30 passed)
+     - +21.9 / +7.3 (lane power 32.65 mW)
 
-The blanked-samples top is signed off with the release bars on the base with spares, and its
-``frozen`` check passed with the except list written from run 046's report.
+The blanked-samples top and the guard-overflow lane are signed off with the release bars on the base
+with spares, and their ``frozen`` checks passed with the except lists written from run 046's reports. The
+guard-overflow top's runs started at 08:34 UTC, after this record was written; run 046 found its one
+slew miss on the same inputs, and the metal-only top carries it too.
 
 Checks of the project's own
 ---------------------------

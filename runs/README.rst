@@ -531,10 +531,10 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - spares: lane 482, readout 352, top 249; placed cells lane 25,716, readout 20,095, top 8,535
    * - 047
-     - all levels, base and blanked samples (the rest in progress)
+     - all levels, base, blanked samples and the guard-overflow lane (the rest in progress)
      - first closing run of release 1.4, ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean
-       checkout of e745c6b: the base with spares and the blanked-samples top SIGNOFF PASS with the
-       release bars; flat timing fails on the guard-overflow and metal-only revisions (``_12798_/B``
+       checkout of e745c6b: the base with spares, the blanked-samples top and the guard-overflow lane
+       SIGNOFF PASS with the release bars; flat timing fails on the guard-overflow and metal-only revisions (``_12798_/B``
        322.10 ps); the other ECO runs were going at this record
      - lane +22.0, readout +38.6, top +16.3
      - 0

@@ -34,7 +34,8 @@ clean clone of commit e745c6b with an empty `build/`, started 02:15 UTC on 2026-
 when this was written. Its partitions are byte-equal to run 046's, and the base with spares gave SIGNOFF
 PASS with the release bars at every level: `vmac_lane` (29 passed, +22.0 / +7.3 ps), `vmac_readout` (29
 passed, +38.6 / +5.0 ps) and `vmac` (30 passed, +16.3 / +9.6 ps), each after a `--record` run, and so
-did the blanked-samples top (31 passed, +14.6 / +8.6 ps). Its flat timing fails on the guard-overflow and
+did the blanked-samples top (31 passed, +14.6 / +8.6 ps) and the guard-overflow lane (30 passed, +21.9
+/ +7.3 ps). Its flat timing fails on the guard-overflow and
 metal-only revisions on that pin (322.10 ps), and the rest of its runs were still going (Runs, run 047). From the same inputs, run 046's tries of sign-off (`--only`)
 found its guard-overflow top over the slew limit on one pin (`_12798_/B`, 0.3221 ns against 0.32 ns at
 SS) and its metal-only top on the same pin, so run 047 cannot sign those two off: the top's electrical
