@@ -299,14 +299,3 @@ proc ::model::measure {level file structure_file parasitics} {
   close $stream
 }
 
-# SHIFT MODE
-# With scan_en at 1 on their SE pins, OpenSTA passes no clock edge through the ICG cells and leaves the
-# gated registers untimed while shifting. Holding SE at 0 lets the clock through, as it does on silicon, and
-# as flat timing does.
-proc ::model::open_clock_gates {} {
-  suppress_msg 1521
-  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
-  if {[llength $gates]} {
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
-  }
-}

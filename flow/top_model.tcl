@@ -42,9 +42,6 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
-if {$mode eq "shift"} {
-  model::open_clock_gates
-}
 
 # FIGURES
 file mkdir $model_dir

@@ -24,9 +24,6 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 model::interpose
 read_sdc $::env(SDC)
-if {$mode eq "shift"} {
-  model::open_clock_gates
-}
 
 # FIGURES
 set model_dir $view_dir/model

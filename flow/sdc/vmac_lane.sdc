@@ -20,6 +20,22 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Hold scan_en at its value in each mode, 0 in operation and 1 while the chains shift.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
+# CLOCK GATES WHILE SHIFTING
+# scan_en also drives the test enable (SE) of every clock gate, and OpenSTA passes no clock edge through an ICG
+# cell whose SE is held at 1, so each register behind a gate would have no clock in this mode and none of its
+# paths, scan hops included, would be timed. On silicon the held 1 opens the gate; holding SE at 0 on the gates'
+# own pins opens it in the timer as well, with the clock and enable still timed, so every register is clocked.
+# The timer warns on each of these pins, held against the 1 propagated from scan_en (message 1521); they are the
+# only pins so held here, and the warning is suppressed for the session.
+if {$mode eq "shift"} {
+  set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *]
+  if {[llength $clock_gates]} {
+    suppress_msg 1521
+    # Opens every clock gate while shifting: see CLOCK GATES WHILE SHIFTING just above.
+    set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
+  }
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

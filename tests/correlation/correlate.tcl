@@ -125,9 +125,6 @@ checked "read_sdc $sdc" { read_sdc $sdc }
 if {$side eq "flat" && $level eq "vmac"} {
   sram_derates
 }
-if {$side eq "flat" && $mode eq "shift"} {
-  ::model::open_clock_gates
-}
 # The derated views already hold the level's derates, so the constraints' derates are taken off the model.
 if {$side eq "model" && $convention eq "derated"} {
   foreach analysis {early late} {

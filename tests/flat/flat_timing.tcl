@@ -168,14 +168,6 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
 }
 
-# With scan_en at 1 on their SE pins, OpenSTA passes no clock edge through the ICG cells, which leaves the
-# context registers untimed in shift. Holding SE at 0 instead lets the clock through as it does on silicon.
-# The timer warns on every pin so held against the propagated 1 (1521), which is intended here.
-if {$mode eq "shift"} {
-  suppress_msg 1521
-  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-  set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
-}
 
 # CROSSINGS
 # Paths through the partitions' pins, which no level sees whole when it is timed alone.
