@@ -255,7 +255,16 @@ budgets). A partition view used outside this strip must be timed again.
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
 10 fF. ``scan_en`` is held at 0 in the functional mode and at 1 in the shift
 mode by case analysis, so no path from it is timed and it must be static in
-each mode.
+each mode. ``scan_en`` also drives the test enable (SE) of every context
+clock gate in the lanes, an ``ICGx2_ASAP7_75t_L``, and OpenSTA passes no
+rising clock edge through such a gate whose SE is held at 1. The shift mode
+therefore also holds SE at 0 on each clock gate's own pin, which opens the
+gate in the timer as the held 1 does on silicon, so that every register is
+clocked and the context registers' paths, their scan hops among them, are
+timed. The lane's constraints do so in the lane; the top's do so wherever the
+lanes are read as netlists (flat timing, the top's model writer), and read
+through the lanes' views they find no gate, since the views already carry
+those registers' arcs.
 
 The partitions keep 30% of the period (305 ps) on each side of every port,
 so their constraints give 712.075 ps outside. The lane's feedthrough
@@ -305,7 +314,9 @@ There are twelve chains, each on its own pin pair. They shift with
      - ``reg_clk``
 
 No chain crosses a partition or a clock domain. The context clock gates take
-their test enable from ``scan_en``. The scan flops have only an inverted
+their test enable from ``scan_en``, which opens them while the chains shift;
+a timer that holds ``scan_en`` at 1 must hold each gate's SE pin at 0, as the
+shift-mode constraints do (Port budgets). The scan flops have only an inverted
 output, so a chain may invert its data. Chain lengths and polarities follow
 the final layout of each revision and are reported by ``make scan-sim-vmac
 SCAN_STAGE=6_final``.
@@ -359,12 +370,18 @@ not place over them.
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - OpenSTA ``write_sdc`` of the sign-off constraints as read on the
-       final layout at SS and FF, with drivers and loads
+       final layout at SS and FF, with drivers and loads; the lane's shift
+       SDC holds SE at 0 on each clock gate's pin (Port budgets)
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 Times are in ps and capacitances in fF. The top's models were timed on the
 flat layout of every level of the same revision, and its constraints through
-the partitions' sign-off views. The constraints name a register's clock pin
+the partitions' sign-off views, so ``vmac_shift.sdc`` names no lane clock
+gate. An integrator who times the strip in shift mode with the lanes'
+netlists in place of their views must also hold SE at 0 on every clock gate
+in the lanes (``u_lane*/``, cells ``ICGx2_ASAP7_75t_L``), as the lane's
+``vmac_lane_shift.sdc`` does; with SE held at 1, OpenSTA leaves every
+register behind the gates without a clock and reports no path to them. The constraints name a register's clock pin
 as the reference of the port budgets, so each SDC belongs with the netlist
 of its own revision.
 
@@ -404,7 +421,7 @@ has a late and an early view for every corner (``slow``, ``typical``,
 
 The shift views carry the ``scan_*`` arcs on their chains' clocks
 (``reg_clk`` for chain 11, ``clk`` for the others) with ``scan_en`` held at
-1. Checks are tables over the clock pin's slew and the data slew, delays
+1 and the clock gates open, as the shift-mode constraints give. Checks are tables over the clock pin's slew and the data slew, delays
 tables over the clock pin's or the input's slew and the load. Every input
 carries a ``max_transition`` (320 ps less the slew that the level's own wire
 adds), and the early views give an input the capacitance of its cells' pins
