@@ -176,7 +176,8 @@ Clocks and resets
      - setup 30 ps, hold 8 ps
 
 There are no generated clocks. Both clocks must run while either reset is
-low. Every clock tree is inside the block, and the timing models time every
+low. Either clock may stop while both resets are high; a register access then
+completes once both run. Every clock tree is inside the block, and the timing models time every
 arc from the ``clk`` and ``reg_clk`` pins through it, so the chip adds only
 its own latency up to the pins.
 

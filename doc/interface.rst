@@ -140,8 +140,9 @@ packet, sets the framing flag of its stream in ``ERRORS`` and has no other
 effect.
 
 Beats are not lost, repeated or reordered. A stream stops only by dropping its
-own ready, so a sink holds a beat at its port (``smp_ready`` or ``cof_ready``
-low) when no command will consume it yet.
+own ready. The sample and coefficient sinks each take up to eight beats ahead
+of the command that consumes them, and hold the next beat at its port
+(``smp_ready`` or ``cof_ready`` low).
 
 Commands
 --------
@@ -209,7 +210,9 @@ results:
   before every beat of later packets on the same context.
 - A ``LOAD`` into bank b acts after every coefficient read of earlier
   ``MAC`` commands on bank b, and a later ``MAC`` on bank b reads only after
-  the load's last write. ``MAC`` commands on the other bank are not held.
+  the load's last write. ``MAC`` commands on the other bank are not held,
+  unless five ``LOAD`` commands ahead of them have not written their last
+  coefficient; the hub decodes nothing past the fifth until the oldest has.
 - ``READ``, ``CLEAR``, ``SPILL`` and ``FILL`` act in command order, also on
   different contexts and spill words.
 - Results leave in the order of their ``READ`` commands.
@@ -252,27 +255,46 @@ Throughput and latency
 
 With every stream offered at full rate and ``res_ready`` high, the block
 takes one sample beat per cycle, which is 4 complex MACs per cycle, as long
-as the token commands between two ``MAC`` packets use their contexts in the
-order in which the next packet's beats first use them, no ``FILL`` follows a
-``SPILL`` within three token commands, and there is on average at most one
-command per sample beat. ``READ`` commands give one result per cycle, and
+as the token commands between two ``MAC`` packets name each context at most
+once, in the order in which the next packet's beats first use them, no
+``FILL`` follows a ``SPILL`` within three token commands, and there is on
+average at most one command per sample beat. ``READ`` commands give one result per cycle, and
 results waiting in the queue leave one per cycle while ``res_ready`` is high.
 
 The readout latency of a ``READ`` counts from its reference cycle to the
-cycle in which its result has ``res_valid`` high, with ``res_ready`` high
-throughout. Every token command (``READ``, ``CLEAR``, ``SPILL``, ``FILL``)
-has a reference cycle, the latest of three: the cycle in which it was
-accepted at the command port, the cycle in which the last beat of the ``MAC``
-packet before it was accepted at the sample port, and one cycle after the
-reference cycle of the previous token command. The latency is at most 20
-cycles when the result queue has room, no ``FILL`` follows a ``SPILL``
-within three token commands before the ``READ``, and the ``MAC`` before it
-was not held: its command was accepted at least one cycle before its packet's
-first beat, and every ``LOAD`` before it on the same bank had its last
-coefficient beat accepted at least one cycle before that first beat. The
-hub decodes at most four ``LOAD`` commands ahead of their coefficient packets,
-so the limit also needs fewer than four ``LOAD`` commands waiting for their
-packets ahead of the ``READ``.
+cycle in which its result has ``res_valid`` high. It is at most 20 cycles
+when the result queue has room and ``res_ready`` is high from the last cycle
+in which no ``READ`` was outstanding until the result.
+
+The reference cycle follows from the cycle in which the block can issue each
+command and beat, which the ports determine. Below, c is the cycle in which a
+command, sample beat or coefficient beat was accepted at its port; "after" an
+event means in a later cycle, and "not before" in the same cycle or later.
+Each command is decoded, and each beat and token command issued, in the first
+cycle that the rules allow. Commands that the ingest drops take no cycle.
+
+- Commands are decoded in command order, at most one a cycle, from cycle
+  c + 2. A ``MAC`` is decoded after the ``MAC`` four places before it has
+  issued its last beat, a ``LOAD`` after the ``LOAD`` four places before it
+  has written its last coefficient, and a token command (``READ``,
+  ``CLEAR``, ``SPILL``, ``FILL``) after the token command ``CONTEXTS`` places
+  before it has issued.
+- A sample beat issues in cycle c + 1 or later, after the previous sample
+  beat, not before its ``MAC`` is decoded, and not before any earlier token
+  command on its slot has issued. The first beat of a ``MAC`` on bank b also
+  issues after the last coefficient write of every earlier ``LOAD`` on
+  bank b.
+- A coefficient beat is written in cycle c + 1 or later, after the previous
+  coefficient beat, and not before its ``LOAD`` is decoded. The first beat of
+  a ``LOAD`` on bank b is also written after the last beat of every earlier
+  ``MAC`` on bank b.
+- A token command issues not before it is decoded, after the previous token
+  command and after the last beat of the ``MAC`` before it; a ``FILL`` issues
+  at least four cycles after a ``SPILL``.
+
+A ``READ``'s reference cycle is two cycles before the cycle in which it
+issues. For a ``READ`` right behind a packet, with nothing waiting, that is
+the cycle in which the packet's last beat was accepted.
 
 Registers
 ---------
@@ -329,14 +351,17 @@ the acknowledge. Reads have no side effects.
      - read
      - results delivered at the result port since reset, modulo 2^32
 
-Other addresses read as zero and ignore writes. Every register is reset by
-``rst_n``.
+Bits that the table does not name read as zero. Other addresses read as zero
+and ignore writes. Every register is reset by ``rst_n``.
 
 A flag that is set and cleared in the same ``clk`` cycle stays set. An event
 that sets a flag while a clearing write is in progress (between its request
 and its acknowledge) may be cleared or kept. An event after the acknowledge is
 always recorded. A read that meets a change returns the value from before or
 after it.
+
+Flags and ``BEATS`` show every event of a command or beat in any read
+requested after the result of a later ``READ`` has left the block.
 
 Resets
 ------
@@ -370,9 +395,11 @@ one in which the pin falls) in which an access may still be acknowledged.
        low and requests are ignored. An access that is still open then is
        dropped and never acknowledged, and a write that had reached the core
        domain may have taken effect. An access acknowledged in those 5 cycles
-       is complete. The core keeps working.
+       is complete. The core keeps working. ``reg_rst_n`` changes no
+       register.
    * - ``reg_rst_n`` rises
-     - a request raised in the first ``reg_clk`` cycle after reset is served
+     - a request raised in the first ``reg_clk`` cycle after reset is served,
+       and so is a request that was kept high through the reset
    * - ``rst_n`` low during an access
      - the access stays open. It is carried out once the core has left reset,
        and acknowledged exactly once, with read data from after the reset. A

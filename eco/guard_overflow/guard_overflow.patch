@@ -30,7 +30,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 index 80ca4f4..3bc9912 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -248,7 +248,11 @@ e_a + e_b - 2 of a fixed-point word whose least significant bit weighs 2^-48.
+@@ -251,7 +251,11 @@
  A beat adds (p_rr - p_ii) to the real context and (p_ri + p_ir) to the
  imaginary context of its slot, with p_xy the signed product of the sample's x
  part and the coefficient's y part. Each context component is a 100-bit
@@ -43,7 +43,7 @@ index 80ca4f4..3bc9912 100644
  
  A ``READ`` sums the four lanes' contexts exactly (102 bits), then rounds each
  component once to FP32, to nearest with ties to even. The result exponent is
-@@ -332,8 +336,8 @@ the acknowledge. Reads have no side effects.
+@@ -354,8 +358,8 @@
       - ``ERRORS``
       - read, write 1 to clear
       - ``[3:0]`` slot flag of lanes 0 to 3, ``[7:4]`` special-operand flag of
@@ -54,9 +54,9 @@ index 80ca4f4..3bc9912 100644
         framing, ``[18]`` sample framing, ``[19]`` coefficient framing
     * - ``0x010``
       - ``SCRATCH``
-@@ -351,11 +355,14 @@ the acknowledge. Reads have no side effects.
- Other addresses read as zero and ignore writes. Every register is reset by
- ``rst_n``.
+@@ -373,11 +377,14 @@
+ Bits that the table does not name read as zero. Other addresses read as zero
+ and ignore writes. Every register is reset by ``rst_n``.
  
 -A flag that is set and cleared in the same ``clk`` cycle stays set. An event
 -that sets a flag while a clearing write is in progress (between its request
@@ -72,8 +72,8 @@ index 80ca4f4..3bc9912 100644
 +come well after the beat's acceptance at the sample port. A read that meets a
 +change returns the value from before or after it.
  
- Resets
- ------
+ Flags and ``BEATS`` show every event of a command or beat in any read
+ requested after the result of a later ``READ`` has left the block.
 diff --git a/doc/plan.rst b/doc/plan.rst
 index 246efdb..493c1ad 100644
 --- a/doc/plan.rst

@@ -98,7 +98,7 @@ the tables below leave out (Clevedon-VMAC releases).
 | core clock at SS (0.63 V, 100 C), sign-off | 1017.25 ps | lane +24.8 ps, readout +44.5 ps, top +25.2 ps; flat +25.14 ps. ECO revision: lane +19.5 ps, top +25.3 / +25.8 ps; flat +25.14 / +19.47 ps | lane +24.8 ps, readout +44.5 ps, top +34.2 ps; flat +25.14 ps. ECO revision: lane +19.5 ps, top +34.2 / +32.7 ps; flat +25.14 / +19.47 ps |
 | hold at FF, sign-off | 8 ps uncertainty | lane +5.9 ps, readout +5.6 ps, top +10.0 ps; flat +5.58 / +5.58 ps (func / shift). ECO revision: lane +5.9 ps, top +9.5 / +9.5 ps; flat +5.58 / +5.58 ps after each step | lane +5.9 ps, readout +5.6 ps, top +7.1 ps; flat +5.58 / +5.58 ps (func / shift). ECO revision: lane +5.9 ps, top +7.1 / +7.4 ps; flat +5.58 / +5.58 ps after each step |
 | throughput | 4 complex MACs per cycle | 4.0, and 4.0 with blanked beats | 4.0, and 4.0 with blanked beats |
-| readout rate / latency | 1 result per cycle / at most 20 cycles | 1.0 / 18 | 1.0 / 18 |
+| readout rate / latency | 1 result per cycle / at most 20 cycles from the READ's reference cycle | 1.0 / 18 | 1.0 / 18 |
 | logic cells, lane / readout / top | about 23,000 / 18,000 / 10,000 | 23,060 / 18,375 / 6,732; ECO revision 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) | 23,060 / 18,375 / 6,732; ECO revision 23,103 / 18,375 / 6,692 (ECO 1), 6,702 (ECO 2) |
 | placed cells, lane / readout / top | (strip about 120,000) | 25,704 / 20,092 / 8,561; ECO revision 25,731 / 20,092 / 8,611 (ECO 1), 8,687 (ECO 2) | 25,704 / 20,092 / 8,494; ECO revision 25,731 / 20,092 / 8,542 (ECO 1), 8,617 (ECO 2) |
 | placed cells, whole strip | about 120,000 (recovery target 132,000) | 131,469 (531 under the recovery target); ECO revision 131,703 | 131,402 (598 under the recovery target); ECO revision 131,633 |
@@ -168,8 +168,19 @@ Weaknesses that fail no check:
 
 - two mutation survivors that no check written from the specification can fail (a token path that adds
   one cycle within the latency limit, and a rounding pair that needs sums of 2^100), listed in run 012;
-- a READ behind four waiting LOAD commands exceeds the latency limit; the interface note excludes that
-  case (review row R24);
+- the readout latency counts from a READ's reference cycle, two cycles before the hub can issue it
+  (Clevedon-VMAC interface, Throughput and latency), which takes in every cycle that the hub keeps an
+  accepted command or beat waiting: a held MAC, a LOAD that waits for an earlier MAC's reads of its bank,
+  token commands ahead of a packet on its contexts, full command queues, five or more LOAD commands
+  waiting for their packets. Counted from the acceptance of its last input, a READ can then take more
+  than 20 cycles;
+- the bench's performance monitor, locked with the bench, times a READ from the earlier reference of
+  release 1.3 (the latest of the READ's acceptance, the acceptance of the last beat of the MAC before it,
+  and one cycle after the previous token's reference), which by the note's rules is never later than the
+  note's, and only the READs that the earlier conditions covered (the queue with room, no FILL within
+  three token commands of a SPILL, the MAC before it not held). Its worst figure, 18 cycles, therefore
+  bounds the note's latency of those READs; the others, and the `res_ready` condition, are not timed by
+  the bench;
 - every figure at SS or FF that rests on an SRAM arc is an estimate, since the SRAMs have a typical view
   only (Clevedon-VMAC integration, What the views rest on);
 - the partitions' sign-off views hold one sense of each delay (late at SS, early at TT and FF), and the
