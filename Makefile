@@ -22,6 +22,7 @@ include flow/signoff.mk
 include flow/ci.mk
 include flow/handoff.mk
 include tests/correlation/correlation.mk
+include tests/clocked/clocked.mk
 
 FORCE:
 

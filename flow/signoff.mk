@@ -1,13 +1,13 @@
 # SIGN-OFF
-# `make signoff` builds every level to GDS (the partitions side by side, their views, then the top). It
-# then runs the machine's signoff command on every level of the base, one run at a time, while the ECO
-# revisions are built on that base (blanked samples, then guard overflow on its result), and then on
-# every level of each revision, with the sums of the static IR drops; and beside them the project's own
-# checks on the final layouts: flat timing of the whole hierarchy at SS, TT and FF in both modes, the
-# correlation of every level's timing views with flat timing, the scan shift simulation of every chain, the
-# four-state reset simulation, and, for the base, the floorplan and layout targets of every level. It
-# keeps going past a failure (make -k) and fails if any step failed, or if the run left, changed or
-# removed a file in the checkout outside build/ other than its record.
+# `make signoff` builds every level to GDS (the partitions side by side, their views, then the top). It then
+# runs the machine's signoff command on every level of the base, one run at a time, while the ECO revisions
+# are built on that base (blanked samples, then guard overflow on its result), and then on every level of each
+# revision, with the sums of the static IR drops; and beside them the project's own checks on the final
+# layouts: flat timing of the whole hierarchy at SS, TT and FF in both modes, a clock edge at every register
+# of every level in both modes, the correlation of every level's timing views with flat timing, the scan shift
+# simulation of every chain, the four-state reset simulation, and, for the base, the floorplan and layout
+# targets of every level. It keeps going past a failure (make -k) and fails if any step failed, or if the run
+# left, changed or removed a file in the checkout outside build/ other than its record.
 SIGNOFF_LEVELS = vmac_lane vmac_readout vmac
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?=
@@ -87,9 +87,11 @@ ir-sum-eco-%:
 
 # OWN CHECKS OF THE BASE
 # Each is a target of its own, so that one failing leaves the others to run.
-SIGNOFF_OWN = flat scan xcheck floorplan top
+SIGNOFF_OWN = flat clocked scan xcheck floorplan top
 signoff-own-flat: signoff-build
 	$(MAKE) flat-timing FLAT_STAGE=6_final
+signoff-own-clocked: signoff-own-flat
+	$(MAKE) clocked-base
 signoff-own-scan: signoff-build
 	$(MAKE) scan-sim-vmac_lane scan-sim-vmac_readout scan-sim-vmac SCAN_STAGE=6_final
 signoff-own-xcheck:
@@ -102,12 +104,15 @@ signoff-own-top: signoff-build
 	$(MAKE) check-top
 
 # OWN CHECKS OF THE ECO REVISIONS
-# Flat timing of the revision's levels (its own where it changes them, else its start's), the scan
-# shift through every chain, and the four-state reset simulation of its RTL.
-SIGNOFF_ECO_OWN = flat scan xcheck
+# Flat timing of the revision's levels (its own where it changes them, else its start's), the clocked
+# registers of every level in both modes, the scan shift through every chain, and the four-state reset
+# simulation of its RTL.
+SIGNOFF_ECO_OWN = flat clocked scan xcheck
 eco_flat_odbs = $(foreach level,$(SIGNOFF_LEVELS),FLAT_ODB_$(level)=$(call eco_level_dir,$(1),$(level))/6_final.odb)
 $(ECO_NAMES:%=signoff-eco-flat-%): signoff-eco-flat-%: eco-%
 	$(MAKE) flat-timing FLAT_STAGE=6_final FLAT_DIR=$(ECO_DIR)/$*/flat $(call eco_flat_odbs,$*)
+$(ECO_NAMES:%=signoff-eco-clocked-%): signoff-eco-clocked-%: signoff-eco-flat-%
+	$(MAKE) clocked-$*
 $(ECO_NAMES:%=signoff-eco-scan-%): signoff-eco-scan-%: eco-%
 	$(MAKE) eco-scan-$*
 $(ECO_NAMES:%=signoff-eco-xcheck-%): signoff-eco-xcheck-%: $(ECO_DIR)/%/design.json
