@@ -113,6 +113,7 @@ R43). Its hold at FF, +5.03 ps (1.3: +5.58 ps), is the readout's own path from `
 the queue's register file, +5.0 ps in the readout's sign-off. The shift-mode figure rose from +389.24 to
 +449.79 ps.
 
-Not yet in this record: the ECO revision's and the metal-only revision's
-runs, flat timing, the correlation, scan shift, the IR sums, the checkout check and ``make handoff``;
-the run was still going.
+Not in this record: the guard-overflow top's and the metal-only revision's sign-off runs, the rest of
+their flat timing, the correlation, the metal-only scan shift, the IR sums, the checkout check and
+``make handoff``. The session ended with the run still going, and its build folder did not survive on
+the next machine, so those results were never read. Run 048 is the closing run that followed.
