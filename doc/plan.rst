@@ -362,7 +362,9 @@ Clocks, resets and scan
   80 ns lets each side see the other's reset.
 - One clock gate per context (ICG, test enable on ``scan_en``). The gate of
   context c is enabled by (beat accumulate enable and beat slot c) or (a
-  token that writes c).
+  token that writes c). OpenSTA passes no clock through an ICG whose test
+  enable is held at 1, so the shift-mode constraints hold each gate's SE pin
+  at 0, which opens it as the held 1 does on silicon.
 - Scan chains: two per lane, two in the readout, one per clock domain in the
   top, each on its own ``scan_in``/``scan_out`` pair. No chain crosses a
   partition or a clock domain, and none ends on a synchronizer's first stage.
