@@ -1,0 +1,66 @@
+Run 048: closing run with the shift-mode constraints that open the clock gates
+=============================================================================
+
+``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`` in a fresh clone of commit 47ea53d with
+``build/`` a link to an empty folder, 8 threads a level, two levels at a time, in one invocation from
+17:04 UTC on 2026-12-28, on a new machine (15 cores) whose caches held no earlier build. The checkout was
+not moved. Commit 47ea53d differs from run 047's inputs (commit e745c6b) by the fixes that run 046 found
+(channel buffers at the top's ECO stage, the metal-only stage's hold on the extracted routes) and by the
+shift-mode constraints: the lane's and the top's SDC now hold SE at 0 on every clock gate's own pin in
+shift mode, and the model writers, flat timing and the correlation no longer do so themselves. The
+functional mode is unchanged, so the flow builds what it built before. The ECO configurations' ``[frozen]``
+except lists are those written from run 046's ECO reports.
+
+The shift-mode constraints
+--------------------------
+
+With ``scan_en`` held at 1 by case analysis, OpenSTA passes no rising clock edge through an
+``ICGx2_ASAP7_75t_L`` whose SE is 1, so the constraints of release 1.3 left every register behind a clock
+gate without a clock in shift mode: in the lane's sign-off, in its hand-off SDC, and wherever the top read
+the lanes as netlists. Only flat timing, the model writers and the correlation held SE at 0 themselves.
+A case of kit cells shows it (an ICGx2 and a buffer clocking two SDFHx1, a third on the free clock, SE
+held at 1 on its port): ``report_checks -path_delay min -to`` a gated flop's SI gives "No paths found",
+and with SE held at 0 on the gate's pin the path is timed. The flop's clock pin then has a rising
+arrival; with SE at 1 it has only a falling one (the gate passes the falling edge).
+
+On this run's lane (``build/vmac_lane/6_final.odb``, exported by ``tests/flat/export.tcl`` in a scratch
+checkout of commit 7d07cbc, its build apart), the new check ``tests/clocked/clocked.tcl`` at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - mode
+     - register clock pins
+     - without a rising edge
+     - worst hold to the scan input of a gated register
+   * - committed (SE held at 0 in shift)
+     - func
+     - 4,755
+     - 0
+     - (not reported in func)
+   * - committed (SE held at 0 in shift)
+     - shift
+     - 4,755
+     - 0
+     - +7.47 ps, ``u_accum.context_value[1109]`` to ``context_value[1113]/SI``
+   * - release 1.3's (commit 47ea53d^)
+     - func
+     - 4,755
+     - 0
+     - (not reported in func)
+   * - release 1.3's (commit 47ea53d^)
+     - shift
+     - 4,755
+     - 2,400 (every context register)
+     - "No paths found": FAIL
+
+The 2,400 registers behind the lane's 12 context clock gates are about half of its 4,755 clocked
+registers. Excerpts: ``runs/excerpts/048_clocked_lane_shift.txt`` (the path in full) and
+``runs/excerpts/048_clocked_lane_shift_without_se_hold.txt``.
+
+``signoff run --only slack`` on the same lane with the committed constraints and, as a scratch
+configuration (not committed), with those of commit 47ea53d^ gave the same worst figures in shift mode
+(setup +2742.4 ps at SS, hold +7.313 ps at FF on ``u_ingest.g_stream[1].delay[30]/SI``, +28.7 ps at SS),
+since the lane's worst shift paths lie outside the gated registers; the gated registers' own worst hold,
++7.47 ps in the flat session above, is now timed and passes (``runs/excerpts/048_signoff_lane_slack_only.txt``).

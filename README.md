@@ -213,6 +213,7 @@ Each was seen to fail on a bad input. `make signoff` runs them on the final layo
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; on the RTL of each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
 | `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; both ECO tops' 12 and the ECO lane's 2 | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
 | `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, both modes; since 1.2 setup and hold at SS, TT and FF, and every pin's slew (off tie nets until 1.2, every pin since 1.3) | setup +25.14 ps (SS; shift +389.24 ps); hold +5.58 / +5.58 ps (FF), +12.96 / +12.96 ps (TT); every pin within its slew limit, tie nets included (run 041's layout fails: 110 pins at SS, run 042); ECO revision: setup +25.14 ps (blanked samples), +19.47 ps (guard overflow; shift +221.62 ps), hold +5.58 / +5.58 ps after each step | setup +25.14 ps (SS); hold +5.58 / +5.58 ps (FF), +12.96 / +12.96 ps (TT); no slew miss off tie nets | blanked samples +25.14 ps; with guard overflow +19.47 ps; hold as the base after each step; no slew miss off tie nets |
+| `make clocked-<revision>` | since 1.4: every register clock pin of every level gets a rising clock edge with the level's own constraints in both modes, from the revision's flat export; in shift mode a timed hold path ends at the scan input of a register behind a clock gate (FF) | not run (added after 1.3); on run 048's lane: 4,755 clock pins, 0 without an edge in either mode, 2,400 registers behind 12 gates, worst hold to a gated scan input +7.47 ps (flat, FF); with the shift-mode constraints of 1.3 it fails: 2,400 pins without a rising edge and no path (runs/excerpts) | - | - |
 | `make correlate-base`, `make correlate-eco` | every port of every level's timing views against flat timing at SS, TT and FF, both modes; fails on more than 2 ps of optimism | pass: worst optimism lane 1.12, readout 0.99, top 1.39 ps, on the base and on the ECO revision | pass: worst optimism lane 1.12, readout 0.99, top 1.42 ps | pass: worst optimism lane 1.12, readout 0.99, top 1.39 ps |
 | `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | pass: 0.92% + 0.32% = 1.24%; 1.24% after each ECO | pass: 0.92% + 0.32% = 1.23% | 1.23% after ECO 1, 1.24% after ECO 2 |
 | `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
@@ -232,8 +233,9 @@ It runs the reference model's own tests, the four-state reset check, `signoff ru
 lock,design,bench,coverage,mutants` on every level, the ECO revisions' patched sources and benches, the
 flow of the lane through placement with its constraint, supply and floorplan checks, and `signoff run
 --early` on every level. `.ci/run` installs what the machine image lacks and calls it. It passed on a clean
-clone of commit dfeac97, with the spares in the lane's placement, with an empty HOME ("ci: 4 passed, 0
-failed", 8.7 minutes beside two builds), and left no file outside `build/`.
+clone of commit 7d07cbc, with the shift-mode constraints that open the clock gates, with an empty HOME
+("ci: 4 passed, 0 failed", under 20 minutes at low priority beside run 048), and left no file outside
+`build/`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, then runs `signoff run` on each level of
 the base while the ECO revision is built on it, then on each level of the revision, with the checks of our
