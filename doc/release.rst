@@ -9,7 +9,8 @@ the metal layers alone (Clevedon-VMAC design plan, Spare cells; Clevedon-VMAC in
 RTL of the base, its function, the outline, the partition sizes, the method of the two functional ECOs
 and every sign-off bar are those of release 1.3. It is not signed off. Its first closing run, run 047
 on commit e745c6b, started before run 046 found one pin over its slew limit at the guard-overflow and
-metal-only tops of the same inputs, and the fixes came after it (Runs, run 046).
+metal-only tops of the same inputs, and the fixes came after it (Runs, run 046). Its second, run 048 on
+commit 47ea53d, also carries the shift-mode constraints that open the clock gates (Runs, run 048).
 
 What changes
 ~~~~~~~~~~~~
@@ -31,6 +32,13 @@ What changes
 - After run 047: the top's ECO stage ends with buffers in the channels for pins left above the
   electrical rounds' target (commit bd7e46c), the metal-only stage judges hold on the extracted routes
   (commit 6f9550b), and both stages fail on the faults of review rows R56 to R62 (commit 4e86676).
+- The shift-mode constraints of the lane and the top hold SE at 0 on every clock gate's pin, so that
+  every register has a clock edge in shift mode at sign-off and in the hand-off SDC; release 1.3's left
+  the lanes' 2,400 context registers each without one, and only flat timing and the model writers held
+  SE at 0 themselves (commit 47ea53d). ``make clocked-<revision>`` checks it on every level.
+- The interface note's readout latency counts from a reference cycle computed by the hub's rules from
+  the ports, and the note closes gaps in streams, ordering, registers, resets and clocks (commit
+  179d3cb); the RTL and the layout are unchanged by it.
 
 Release 1.3
 -----------

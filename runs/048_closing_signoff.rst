@@ -64,3 +64,64 @@ configuration (not committed), with those of commit 47ea53d^ gave the same worst
 (setup +2742.4 ps at SS, hold +7.313 ps at FF on ``u_ingest.g_stream[1].delay[30]/SI``, +28.7 ps at SS),
 since the lane's worst shift paths lie outside the gated registers; the gated registers' own worst hold,
 +7.47 ps in the flat session above, is now timed and passes (``runs/excerpts/048_signoff_lane_slack_only.txt``).
+
+Build
+-----
+
+The partitions and the top were built from 17:04 to 21:35 UTC. The lane's detailed routing took from
+17:21 to 19:47 (its first iterations left 13,793, 2,264 and 1,752 violations; the readout's 6,983, 798 and
+522), and the top's ECO stage from 20:25 to 21:30, so the build took longer than run 044's whole run.
+Placement reproduced run 046's counts (lane 482 spares in 44 groups beside 24,273 cells of global
+placement, readout 352 in 32 beside 18,709), and the sign-off figures below equal run 046's on its final
+inputs; run 046's databases were not at hand to compare by content.
+
+Base: sign-off
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``--record``
+     - ``--release``
+     - setup SS / hold FF (ps), func; shift
+   * - ``vmac_lane``
+     - PASS (28 passed)
+     - PASS (29 passed)
+     - +22.0 / +7.3; shift +2716.8 / +7.3
+   * - ``vmac_readout``
+     - PASS (28 passed)
+     - READOUT_RELEASE
+     - +38.6 / +5.0 (func)
+   * - ``vmac``
+     - not run at this record
+     - not run at this record
+     - +16.5 / +8.8; shift +449.8 / +8.8 (``--only slack,corners,electrical,parasitics``, all four
+       passing, run from a scratch checkout on this run's build into a folder of its own)
+
+The lane is signed off with the release bars in both modes with the constraints that clock its 2,400
+context registers in shift mode; its worst shift-mode hold, +7.3 ps at FF, is the same path as in the
+functional mode (``u_ingest.g_stream[1].delay[30]/SI``), and the gated registers' own worst, +7.47 ps,
+lies above it.
+
+Checks of the project's own
+---------------------------
+
+- Flat timing of the base: setup at SS +14.52 ps (func), +449.79 ps (shift); hold at FF +5.03 / +5.03 ps,
+  at TT +13.40 / +13.40 ps (func / shift); PASS.
+- The clocked-register check (``make clocked-base``, added in commit 0dfb70d after this run's commit),
+  run from a scratch checkout on this run's flat export: every level in both modes, 0 clock pins without
+  a rising edge (lane 4,755, readout 3,735, the strip 24,287 with 9,600 registers behind its 48 clock
+  gates); the strip's worst hold to a gated scan input at FF +7.47 ps, in ``u_lane0``
+  (``runs/excerpts/048_clocked_base.txt``).
+
+Layout pictures of this run: ``runs/vmac_final_048.png``, ``runs/vmac_lane_final_048.png``,
+``runs/vmac_readout_final_048.png``.
+
+Not in this record
+------------------
+
+The run was still going when this record was written (22:20 UTC): the readout's release run, the top's
+sign-off runs, the ECO revision (the blanked-samples top was in its ECO route) and the metal-only
+revision with their sign-off runs, flat timing and scan shift, the correlation, the IR sums, the checkout
+check and ``make handoff``. None of those results is claimed here.

@@ -542,3 +542,14 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - 0
      - 131,491 placed cells without spares, 2,529 spares
+   * - 048
+     - all levels, base, ECO revision and metal-only revision (in progress)
+     - closing run ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout of 47ea53d,
+       with the shift-mode constraints that hold SE at 0 on every clock gate: ``vmac_lane`` SIGNOFF PASS with the release bars and ``vmac_readout`` with ``--record``;
+       the top ``--only`` and flat timing pass in both modes; the rest was going at this record
+     - lane +22.0, readout +38.6, top +16.5 (``--only``)
+     - 0
+     - lane +7.3, readout +5.0, top +8.8 (``--only``); shift mode the same
+     - 0
+     - 0
+     - shift mode: 0 register clock pins without a rising edge (2,400 a lane under release 1.3's constraints)

@@ -29,27 +29,38 @@ and 8,532 placed cells (strip 131,491 without spares). The metal-only revision `
 cones onto 8 free spares and one spare delay cell, adds 84.9 um of wire and no cell, and its sign-off
 keeps `base_layers` (Runs, run 046).
 
-Run 047, the first closing run of 1.4 (one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a
-clean clone of commit e745c6b with an empty `build/`, started 02:15 UTC on 2026-12-28), was still running
-when this was written. Its partitions are byte-equal to run 046's, and the base with spares gave SIGNOFF
-PASS with the release bars at every level: `vmac_lane` (29 passed, +22.0 / +7.3 ps), `vmac_readout` (29
-passed, +38.6 / +5.0 ps) and `vmac` (30 passed, +16.3 / +9.6 ps), each after a `--record` run, and so
-did the blanked-samples top (31 passed, +14.6 / +8.6 ps) and the guard-overflow lane (30 passed, +21.9
-/ +7.3 ps). Its flat timing fails on the guard-overflow and
-metal-only revisions on that pin (322.10 ps), and the rest of its runs were still going (Runs, run 047). From the same inputs, run 046's tries of sign-off (`--only`)
-found its guard-overflow top over the slew limit on one pin (`_12798_/B`, 0.3221 ns against 0.32 ns at
-SS) and its metal-only top on the same pin, so run 047 cannot sign those two off: the top's electrical
-rounds left three nets that cross from the north edge down a channel at 279 to 312 ps, above their 256
-ps target, and one ECO wire on the next track added 1.6 fF. The fixes came after run 047 had started:
-buffers in the channels at the end of the top's ECO stage, a new gate moved beside its far start load
-(for `bc_mac_acc`, which missed setup by 0.8 ps before), the metal-only change's hold judged on the
-extracted routes, and the faults that a review of those changes found (Design review, R56 to R62). Run
-046 continued on those inputs: its four tops pass sign-off `--only` (slack, corners, electrical,
-parasitics; frozen on the revisions; structure and equiv on the metal-only one), with the ECO
-configurations' `[frozen]` except lists unchanged. The top's worst path in 1.3, `cmd_data[63]` to
-`command_valid/D`, is the command stream's ingest: a third delay cell that a later hold repair had left
-surplus cost it 67.7 ps, and the narrower west bay was not the cause (Design review, R55). The top's tree
-stage now bypasses such cells.
+The shift-mode constraints now clock every register. With `scan_en` held at 1 by case analysis,
+OpenSTA passes no rising clock edge through a clock gate whose test enable (SE) is 1, so the constraints
+up to this commit left the 2,400 context registers of each lane, behind its 12 clock gates, without a
+clock in shift mode: in the lane's sign-off, in its hand-off SDC and wherever the top read the lanes as
+netlists. The lane's and the top's SDC now hold SE at 0 on each clock gate's own pin in shift mode, which
+opens the gate as the held 1 does on silicon; sign-off, the views, flat timing, the correlation and the
+hand-off read that one set of constraints (Clevedon-VMAC integration, Port budgets). The functional mode
+is unchanged. A check of our own, `make clocked-<revision>`, fails on a register clock pin without a
+rising edge in either mode: on run 048's lane it finds 0 of 4,755 with the committed constraints and
+2,400 with those of release 1.3, and the worst hold path to a gated register's scan input reads +7.47 ps
+at FF (Runs, run 048).
+
+Run 048, a closing run on commit 47ea53d (one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`
+from a clean clone with an empty `build/`, started 17:04 UTC on 2026-12-28), was still going when this
+was written. At this commit `vmac_lane` had SIGNOFF PASS with the release bars (29 passed, +22.0 / +7.3 ps,
+the same in shift mode's hold), `vmac_readout` SIGNOFF PASS with `--record` (28 passed, +38.6 / +5.0 ps)
+and its release run going, and the top, signed off `--only` slack, corners, electrical and parasitics
+from a scratch checkout on the run's build, +16.5 / +8.8 ps in both modes; its flat timing passed both
+modes at SS, TT and FF (+14.52 / +5.03 ps; shift +449.79 / +5.03 ps), and the clocked-register check,
+run on its flat export, found every register of every level clocked in both modes. Its top's sign-off
+runs, the ECO revisions (the blanked-samples top was in its ECO route), the metal-only change, the
+correlation, scan shift, the checkout check and `make handoff` had not run (Runs, run 048).
+
+The interface note's readout latency now counts from a reference cycle that the hub can meet: two cycles
+before the cycle in which the hub can issue the READ, computed from the ports by the hub's decode and
+issue rules (Clevedon-VMAC interface, Throughput and latency). The note also says that the sample and
+coefficient sinks take up to eight beats ahead of their command, and closes six smaller gaps (registers,
+resets, ordering behind a fifth waiting LOAD, and a clock that stops while both resets are high).
+
+The top's worst path in 1.3, `cmd_data[63]` to `command_valid/D`, is the command stream's ingest: a third
+delay cell that a later hold repair had left surplus cost it 67.7 ps, and the narrower west bay was not the
+cause (Design review, R55). The top's tree stage now bypasses such cells.
 
 Release 1.3 is signed off at every level of both revisions by run 044: one `make signoff
 SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1` from a clean clone of commit 16fc57f with `build/` a link to an
@@ -127,12 +138,13 @@ handoff` in run 044's checkout.
 
 Open in release 1.4:
 
-- a closing run on the fixed inputs (commit 0716d7f or later), `make handoff` of the three revisions, and
-  the README, `runs/README.rst` and `runs/signoff.csv` figures from it; run 047 on commit e745c6b carries
-  the guard-overflow and metal-only tops' slew miss at `_12798_/B` (0.3221 ns against 0.32 ns);
-- run 046's top was built with the top's ECO stage of commit 4e86676, which differs from the final one
-  by one report line (the slack after the channel buffers, which read one path group's), and its ECO tops
-  and metal-only change on it with the final scripts; its ECO reports gave the committed except lists;
+- run 048's remaining steps: the top's sign-off runs, the ECO revisions' and the metal-only revision's
+  builds and sign-off in both modes, their flat timing, the correlation, scan shift, the IR sums, the
+  checkout check and `make handoff` of the three revisions, and the README, `runs/README.rst` and
+  `runs/signoff.csv` figures from them; until then shift-mode sign-off with the gates open stands for
+  the base's partitions alone, and the top's and the revisions' rest on `--only` runs and flat timing;
+- the clocked-register check joined `make signoff` after run 048's commit and has run on its base by
+  hand, not yet as part of a closing run;
 - two new failure conditions of the channel step (a buffer more than 5 um from its wire, an unparsed
   line of the slew report) have not been seen to fail on a bad input; the metal-only stage's touched-path
   check and its test of a changed input without a timed path have (run 046);
