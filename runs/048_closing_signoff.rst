@@ -91,8 +91,8 @@ Base: sign-off
      - +22.0 / +7.3; shift +2716.8 / +7.3
    * - ``vmac_readout``
      - PASS (28 passed)
-     - READOUT_RELEASE
-     - +38.6 / +5.0 (func)
+     - PASS (29 passed)
+     - +38.6 / +5.0; shift +2733.4 / +5.0
    * - ``vmac``
      - not run at this record
      - not run at this record
@@ -121,7 +121,7 @@ Layout pictures of this run: ``runs/vmac_final_048.png``, ``runs/vmac_lane_final
 Not in this record
 ------------------
 
-The run was still going when this record was written (22:20 UTC): the readout's release run, the top's
+The run was still going when this record was written (22:30 UTC): the top's
 sign-off runs, the ECO revision (the blanked-samples top was in its ECO route) and the metal-only
 revision with their sign-off runs, flat timing and scan shift, the correlation, the IR sums, the checkout
 check and ``make handoff``. None of those results is claimed here.

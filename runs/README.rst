@@ -545,7 +545,7 @@ estimates. Each run's record gives its commit, cause and fix.
    * - 048
      - all levels, base, ECO revision and metal-only revision (in progress)
      - closing run ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout of 47ea53d,
-       with the shift-mode constraints that hold SE at 0 on every clock gate: ``vmac_lane`` SIGNOFF PASS with the release bars and ``vmac_readout`` with ``--record``;
+       with the shift-mode constraints that hold SE at 0 on every clock gate: ``vmac_lane`` and ``vmac_readout`` SIGNOFF PASS with the release bars in both modes;
        the top ``--only`` and flat timing pass in both modes; the rest was going at this record
      - lane +22.0, readout +38.6, top +16.5 (``--only``)
      - 0

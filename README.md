@@ -44,8 +44,8 @@ at FF (Runs, run 048).
 Run 048, a closing run on commit 47ea53d (one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`
 from a clean clone with an empty `build/`, started 17:04 UTC on 2026-12-28), was still going when this
 was written. At this commit `vmac_lane` had SIGNOFF PASS with the release bars (29 passed, +22.0 / +7.3 ps,
-the same in shift mode's hold), `vmac_readout` SIGNOFF PASS with `--record` (28 passed, +38.6 / +5.0 ps)
-and its release run going, and the top, signed off `--only` slack, corners, electrical and parasitics
+the same in shift mode's hold), `vmac_readout` SIGNOFF PASS with the release bars (29 passed, +38.6 / +5.0 ps,
+the same hold in shift mode), and the top, signed off `--only` slack, corners, electrical and parasitics
 from a scratch checkout on the run's build, +16.5 / +8.8 ps in both modes; its flat timing passed both
 modes at SS, TT and FF (+14.52 / +5.03 ps; shift +449.79 / +5.03 ps), and the clocked-register check,
 run on its flat export, found every register of every level clocked in both modes. Its top's sign-off
