@@ -122,6 +122,6 @@ Not in this record
 ------------------
 
 The run was still going when this record was written (22:30 UTC): the top's
-sign-off runs, the ECO revision (the blanked-samples top was in its ECO route) and the metal-only
+sign-off runs (the first had started), the ECO revision (the blanked-samples top was in its ECO route) and the metal-only
 revision with their sign-off runs, flat timing and scan shift, the correlation, the IR sums, the checkout
 check and ``make handoff``. None of those results is claimed here.

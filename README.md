@@ -45,12 +45,12 @@ Run 048, a closing run on commit 47ea53d (one `make signoff SIGNOFF_RELEASE=1 SI
 from a clean clone with an empty `build/`, started 17:04 UTC on 2026-12-28), was still going when this
 was written. At this commit `vmac_lane` had SIGNOFF PASS with the release bars (29 passed, +22.0 / +7.3 ps,
 the same in shift mode's hold), `vmac_readout` SIGNOFF PASS with the release bars (29 passed, +38.6 / +5.0 ps,
-the same hold in shift mode), and the top, signed off `--only` slack, corners, electrical and parasitics
-from a scratch checkout on the run's build, +16.5 / +8.8 ps in both modes; its flat timing passed both
+the same hold in shift mode), and the top, through sign-off `--only` slack, corners, electrical and parasitics
+(all passing) from a scratch checkout on the run's build, +16.5 / +8.8 ps in both modes; its flat timing passed both
 modes at SS, TT and FF (+14.52 / +5.03 ps; shift +449.79 / +5.03 ps), and the clocked-register check,
 run on its flat export, found every register of every level clocked in both modes. Its top's sign-off
 runs, the ECO revisions (the blanked-samples top was in its ECO route), the metal-only change, the
-correlation, scan shift, the checkout check and `make handoff` had not run (Runs, run 048).
+correlation, scan shift, the checkout check and `make handoff` had not finished (Runs, run 048).
 
 The interface note's readout latency now counts from a reference cycle that the hub can meet: two cycles
 before the cycle in which the hub can issue the READ, computed from the ports by the hub's decode and
