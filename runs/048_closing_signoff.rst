@@ -65,6 +65,29 @@ configuration (not committed), with those of commit 47ea53d^ gave the same worst
 since the lane's worst shift paths lie outside the gated registers; the gated registers' own worst hold,
 +7.47 ps in the flat session above, is now timed and passes (``runs/excerpts/048_signoff_lane_slack_only.txt``).
 
+Resumption
+----------
+
+The run stopped at 22:28 UTC, the time of its log's last line, when the session that started it ended.
+The steps then going were killed: the top's ``--record`` run, the base's timing views for the correlation
+(``signoff-own-views``) and the blanked-samples top's ECO route. The build folder stayed. At 22:50 UTC the same clone was fast-forwarded to commit abb1cb6,
+whose changes against 47ea53d are records, documents, the ECO patches' document hunks and the
+clocked-register check with its targets in ``make signoff`` (no script or constraint of a built stage),
+a new snapshot of the checkout was taken for the checkout check, and the run went on with::
+
+    make -k -j 2 signoff-runs signoff-owns SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8 SIGNOFF_BASE_RUNS=0
+
+which builds the ECO and metal-only revisions and runs their sign-off configurations and every check of
+our own, and beside it, by hand, the base's top and IR sum, which ``SIGNOFF_BASE_RUNS=0`` leaves out::
+
+    signoff run signoff/vmac.toml -j 8 --record
+    signoff run signoff/vmac.toml -j 8 --release
+    make ir-sum-eco-base
+
+The stage stamps, which compare content, kept every stage whose inputs were unchanged: the revisions'
+netlists (their synthesis stamps date from 21:36) and the base's layouts were not rebuilt. The partitions'
+runs above (the lane's and the readout's ``--record`` and ``--release``) were not repeated.
+
 Build
 -----
 
@@ -94,10 +117,12 @@ Base: sign-off
      - PASS (29 passed)
      - +38.6 / +5.0; shift +2733.4 / +5.0
    * - ``vmac``
-     - not run at this record
-     - not run at this record
-     - +16.5 / +8.8; shift +449.8 / +8.8 (``--only slack,corners,electrical,parasitics``, all four
-       passing, run from a scratch checkout on this run's build into a folder of its own)
+     - PASS (29 passed)
+     - PASS (30 passed)
+     - +16.5 / +8.8; shift +449.8 / +8.8
+
+The top's ``--release`` run took 38 minutes beside the ECO builds, 19 of them in ``drc``. The sum of
+the static IR drops of the base: top 0.92% + lane 0.32% = 1.24% of the supply (limit 2.5%), PASS.
 
 The lane is signed off with the release bars in both modes with the constraints that clock its 2,400
 context registers in shift mode; its worst shift-mode hold, +7.3 ps at FF, is the same path as in the
@@ -121,7 +146,7 @@ Layout pictures of this run: ``runs/vmac_final_048.png``, ``runs/vmac_lane_final
 Not in this record
 ------------------
 
-The run was still going when this record was written (22:30 UTC): the top's
-sign-off runs (the first had started), the ECO revision (the blanked-samples top was in its ECO route) and the metal-only
-revision with their sign-off runs, flat timing and scan shift, the correlation, the IR sums, the checkout
-check and ``make handoff``. None of those results is claimed here.
+The resumed run was still going when this part of the record was written (00:10 UTC on 2026-12-29): the
+ECO revision (the guard-overflow lane in its ECO route) and the metal-only revision with their sign-off
+runs, flat timing, clocked-register check and scan shift, the base's scan shift and correlation, the
+checkout check and ``make handoff``. None of those results is claimed here.

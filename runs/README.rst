@@ -545,11 +545,12 @@ estimates. Each run's record gives its commit, cause and fix.
    * - 048
      - all levels, base, ECO revision and metal-only revision (in progress)
      - closing run ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout of 47ea53d,
-       with the shift-mode constraints that hold SE at 0 on every clock gate: ``vmac_lane`` and ``vmac_readout`` SIGNOFF PASS with the release bars in both modes;
-       the top ``--only`` and flat timing pass in both modes; the rest was going at this record
-     - lane +22.0, readout +38.6, top +16.5 (``--only``)
+       with the shift-mode constraints that hold SE at 0 on every clock gate, stopped at 22:28 and resumed
+       in the same clone: every level of the base SIGNOFF PASS with the release bars in both modes; flat
+       timing passes in both modes; the revisions were going at this record
+     - lane +22.0, readout +38.6, top +16.5
      - 0
-     - lane +7.3, readout +5.0, top +8.8 (``--only``); shift mode the same
+     - lane +7.3, readout +5.0, top +8.8; shift mode the same
      - 0
      - 0
      - shift mode: 0 register clock pins without a rising edge (2,400 a lane under release 1.3's constraints)

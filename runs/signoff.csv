@@ -3,19 +3,19 @@ vmac,aspect_ratio,5.95419
 vmac,bench_macs_per_cycle,4
 vmac,bench_readout_latency_cycles,18
 vmac,bench_results_per_cycle,1
-vmac,cell_area_um2,1244.16
+vmac,cell_area_um2,1266.58
 vmac,core_area_um2,70205.7
 vmac,die_area_um2,70710.6
 vmac,excepted_endpoints,456
 vmac,exceptions,11
-vmac,hold_slack_ns,0.010035
+vmac,hold_slack_ns,0.00881
 vmac,max_delays_ns,3
 vmac,period_ns,1.01725
-vmac,power_mw,150.848
-vmac,setup_slack_ns,0.025221
+vmac,power_mw,151.234
+vmac,setup_slack_ns,0.016496
 vmac,synth_cells,7233
-vmac,timed_endpoints,8844
-vmac,wire_length_um,111397
+vmac,timed_endpoints,8880
+vmac,wire_length_um,112023
 vmac-blank_samples,aspect_ratio,5.95419
 vmac-blank_samples,bench_blanked_macs_per_cycle,4
 vmac-blank_samples,bench_macs_per_cycle,4
@@ -55,18 +55,18 @@ vmac-guard_overflow,wire_length_um,116054
 vmac_lane,bench_macs_per_cycle,4
 vmac_lane,bench_readout_latency_cycles,18
 vmac_lane,bench_results_per_cycle,1
-vmac_lane,cell_area_um2,4041.04
+vmac_lane,cell_area_um2,4095.48
 vmac_lane,core_area_um2,12007.2
 vmac_lane,die_area_um2,12117.5
 vmac_lane,excepted_endpoints,0
-vmac_lane,exceptions,1
-vmac_lane,hold_slack_ns,0.005901
+vmac_lane,exceptions,2
+vmac_lane,hold_slack_ns,0.007313
 vmac_lane,period_ns,1.01725
-vmac_lane,power_mw,32.5566
-vmac_lane,setup_slack_ns,0.024847
+vmac_lane,power_mw,32.6306
+vmac_lane,setup_slack_ns,0.021975
 vmac_lane,synth_cells,25539
-vmac_lane,timed_endpoints,20388
-vmac_lane,wire_length_um,217596
+vmac_lane,timed_endpoints,20472
+vmac_lane,wire_length_um,217455
 vmac_lane-guard_overflow,bench_blanked_macs_per_cycle,4
 vmac_lane-guard_overflow,bench_macs_per_cycle,4
 vmac_lane-guard_overflow,bench_readout_latency_cycles,18
@@ -86,15 +86,15 @@ vmac_lane-guard_overflow,wire_length_um,218050
 vmac_readout,bench_macs_per_cycle,4
 vmac_readout,bench_readout_latency_cycles,18
 vmac_readout,bench_results_per_cycle,1
-vmac_readout,cell_area_um2,3030.23
+vmac_readout,cell_area_um2,3068.29
 vmac_readout,core_area_um2,6462.32
 vmac_readout,die_area_um2,6540.24
 vmac_readout,excepted_endpoints,0
 vmac_readout,exceptions,1
-vmac_readout,hold_slack_ns,0.005576
+vmac_readout,hold_slack_ns,0.005028
 vmac_readout,period_ns,1.01725
-vmac_readout,power_mw,16.5051
-vmac_readout,setup_slack_ns,0.044509
+vmac_readout,power_mw,16.5541
+vmac_readout,setup_slack_ns,0.038569
 vmac_readout,synth_cells,19646
-vmac_readout,timed_endpoints,15140
-vmac_readout,wire_length_um,91650.7
+vmac_readout,timed_endpoints,15204
+vmac_readout,wire_length_um,92394.7

@@ -42,15 +42,17 @@ rising edge in either mode: on run 048's lane it finds 0 of 4,755 with the commi
 at FF (Runs, run 048).
 
 Run 048, a closing run on commit 47ea53d (one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`
-from a clean clone with an empty `build/`, started 17:04 UTC on 2026-12-28), was still going when this
-was written. At this commit `vmac_lane` had SIGNOFF PASS with the release bars (29 passed, +22.0 / +7.3 ps,
-the same in shift mode's hold), `vmac_readout` SIGNOFF PASS with the release bars (29 passed, +38.6 / +5.0 ps,
-the same hold in shift mode), and the top, through sign-off `--only` slack, corners, electrical and parasitics
-(all passing) from a scratch checkout on the run's build, +16.5 / +8.8 ps in both modes; its flat timing passed both
-modes at SS, TT and FF (+14.52 / +5.03 ps; shift +449.79 / +5.03 ps), and the clocked-register check,
-run on its flat export, found every register of every level clocked in both modes. Its top's sign-off
-runs, the ECO revisions (the blanked-samples top was in its ECO route), the metal-only change, the
-correlation, scan shift, the checkout check and `make handoff` had not finished (Runs, run 048).
+from a clean clone with an empty `build/`, started 17:04 UTC on 2026-12-28, stopped at 22:28 and resumed
+in the same clone at 22:50 on commit abb1cb6, whose changes are records, documents and the
+clocked-register check), was still going when this was written. At this commit every level of the base
+has SIGNOFF PASS with the release bars in both modes, each after a `--record` run: `vmac_lane` 29 passed
+(+22.0 / +7.3 ps, shift hold +7.3 ps), `vmac_readout` 29 passed (+38.6 / +5.0 ps, shift hold +5.0 ps), `vmac`
+30 passed (+16.5 / +8.8 ps, shift setup +449.8 ps, shift hold +8.8 ps); the sum of the base's IR drops is
+1.24% (limit 2.5%). Its flat timing passed both modes at SS, TT and FF (+14.52 / +5.03 ps; shift +449.79 /
++5.03 ps), and the clocked-register check, run on its flat export, found every register of every level
+clocked in both modes. The ECO revisions (the guard-overflow lane was in its ECO route), the metal-only
+change, their sign-off runs and checks, the correlation, scan shift, the checkout check and `make handoff`
+had not finished (Runs, run 048).
 
 The interface note's readout latency now counts from a reference cycle that the hub can meet: two cycles
 before the cycle in which the hub can issue the READ, computed from the ports by the hub's decode and
@@ -138,11 +140,10 @@ handoff` in run 044's checkout.
 
 Open in release 1.4:
 
-- run 048's remaining steps: the top's sign-off runs, the ECO revisions' and the metal-only revision's
-  builds and sign-off in both modes, their flat timing, the correlation, scan shift, the IR sums, the
-  checkout check and `make handoff` of the three revisions, and the README, `runs/README.rst` and
-  `runs/signoff.csv` figures from them; until then shift-mode sign-off with the gates open stands for
-  the base's partitions alone, and the top's and the revisions' rest on `--only` runs and flat timing;
+- run 048's remaining steps: the ECO revisions' and the metal-only revision's builds and sign-off in both
+  modes, their flat timing, the correlation, scan shift, the IR sums of the revisions, the checkout check
+  and `make handoff` of the three revisions, and the README and `runs/README.rst` figures from them; until
+  then shift-mode sign-off with the gates open stands for the base's levels alone;
 - the clocked-register check joined `make signoff` after run 048's commit and has run on its base by
   hand, not yet as part of a closing run;
 - two new failure conditions of the channel step (a buffer more than 5 um from its wire, an unparsed
