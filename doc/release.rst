@@ -10,7 +10,10 @@ RTL of the base, its function, the outline, the partition sizes, the method of t
 and every sign-off bar are those of release 1.3. It is not signed off. Its first closing run, run 047
 on commit e745c6b, started before run 046 found one pin over its slew limit at the guard-overflow and
 metal-only tops of the same inputs, and the fixes came after it (Runs, run 046). Its second, run 048 on
-commit 47ea53d, also carries the shift-mode constraints that open the clock gates (Runs, run 048).
+commit 47ea53d, also carries the shift-mode constraints that open the clock gates; it gave SIGNOFF PASS
+with the release bars on every configuration of the base, the ECO revision and the metal-only revision in
+both modes, and every check of our own passed, but it was stopped with its session and resumed by hand
+rather than run as one ``make signoff``, so the release is not declared on it (Runs, run 048).
 
 What changes
 ~~~~~~~~~~~~

@@ -84,6 +84,18 @@ our own, and beside it, by hand, the base's top and IR sum, which ``SIGNOFF_BASE
     signoff run signoff/vmac.toml -j 8 --release
     make ir-sum-eco-base
 
+At 00:33 UTC that invocation was stopped (the guard-overflow top had been in its ECO route for five
+minutes) and its remaining work split, so that the revisions' sign-off runs could start as each build
+ended instead of after all three: the ECO and metal-only builds and then their own checks in one
+invocation (``make eco-guard_overflow``, ``make eco-nop_opcode``, then ``make -k -j 2 signoff-eco-views
+signoff-metal-views`` with ``signoff-eco-flat-``, ``-clocked-``, ``-scan-`` and ``-xcheck-`` of each
+revision, ``THREADS=8``), and the sign-off runs by hand in the order that ``make signoff`` gives them,
+each ``--record`` and then ``--release``, with the IR sum of each revision after its top: the
+blanked-samples top, the guard-overflow lane, then the guard-overflow and the metal-only tops side by side
+(two minutes apart), since both read the lane's run and neither the other's. ``make handoff THREADS=4``
+wrote the views of the three revisions. The checkout check compared the checkout with the snapshot taken
+at the resumption.
+
 The stage stamps, which compare content, kept every stage whose inputs were unchanged: the revisions'
 netlists (their synthesis stamps date from 21:36) and the base's layouts were not rebuilt. The partitions'
 runs above (the lane's and the readout's ``--record`` and ``--release``) were not repeated.
@@ -135,7 +147,8 @@ Checks of the project's own
 - Flat timing of the base: setup at SS +14.52 ps (func), +449.79 ps (shift); hold at FF +5.03 / +5.03 ps,
   at TT +13.40 / +13.40 ps (func / shift); PASS.
 - The clocked-register check (``make clocked-base``, added in commit 0dfb70d after this run's commit),
-  run from a scratch checkout on this run's flat export: every level in both modes, 0 clock pins without
+  run first from a scratch checkout on this run's flat export and again by the resumed run: every level
+  in both modes, 0 clock pins without
   a rising edge (lane 4,755, readout 3,735, the strip 24,287 with 9,600 registers behind its 48 clock
   gates); the strip's worst hold to a gated scan input at FF +7.47 ps, in ``u_lane0``
   (``runs/excerpts/048_clocked_base.txt``).
@@ -143,10 +156,115 @@ Checks of the project's own
 Layout pictures of this run: ``runs/vmac_final_048.png``, ``runs/vmac_lane_final_048.png``,
 ``runs/vmac_readout_final_048.png``.
 
+ECO and metal-only revisions
+----------------------------
+
+Built from 22:51 UTC on 2026-12-28 to 01:01 on 2026-12-29: the blanked-samples top's ECO stage 549 s
+(44 cells added, 5 of them delay cells, 84 nets rerouted), the guard-overflow lane's 3,482 s (25 cells
+added, 3 delay cells, 66 nets), the guard-overflow top's 680 s (77 cells added, 15 delay cells, 20 start
+cells removed, 197 nets), and the metal-only stage 714 s. The metal-only change repeats run 046's: the
+same 8 spares (seven gates and the flop ``spare_22_SDFHx1_0``) and one spare delay cell
+(``spare_22_HB4xp67_0``), cells added, removed, moved or resized 0 of 403,028; touched paths before and
+after: ``net1802`` +16.6 to +11.8 ps setup, +31.6 to +23.9 ps hold; ``error_opcode/D`` +727.2 / +38.9 ps;
+the new register +35.0 / +23.9 ps (``build/eco/nop_opcode/vmac/5_eco.txt``; picture
+``runs/vmac_metal_change_048.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``--record``
+     - ``--release``
+     - setup SS / hold FF (ps), func; shift
+   * - ``vmac-blank_samples``
+     - PASS (30 passed)
+     - PASS (31 passed)
+     - +16.2 / +8.5; shift +449.8 / +8.5
+   * - ``vmac_lane-guard_overflow``
+     - PASS (29 passed)
+     - PASS (30 passed)
+     - +21.9 / +7.3; shift +2716.7 / +7.3
+   * - ``vmac-guard_overflow``
+     - PASS (30 passed)
+     - PASS (31 passed)
+     - +15.6 / +7.0; shift +233.7 / +7.0
+   * - ``vmac-nop_opcode``
+     - PASS (30 passed)
+     - PASS (31 passed)
+     - +10.85 / +7.0; shift +233.7 / +7.0
+
+Every ``[frozen]`` check passed with the except lists written from run 046. The sum of the static IR
+drops is 1.24% for each revision (top 0.92% + lane 0.32%, limit 2.5%). Power at TT on ``workload``:
+strip 151.26 mW (blanked samples), 151.37 mW (guard overflow), 151.38 mW (metal-only); the guard-overflow
+lane 32.65 mW.
+
+Checks of our own on every revision
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - blanked samples
+     - guard overflow
+     - metal-only
+   * - flat timing, setup SS func / shift (ps)
+     - +14.52 / +449.79
+     - +14.60 / +449.79
+     - +13.71 / +233.72
+     - +8.95 / +233.72
+   * - flat timing, hold FF / TT, both modes (ps)
+     - +5.03 / +13.40
+     - +5.03 / +13.40
+     - +5.03 / +13.40
+     - +5.03 / +13.40
+   * - flat timing, pins over their slew limit (SS, both modes, tie nets included)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - clocked registers, strip: clock pins without a rising edge, each mode
+     - 0 of 24,287
+     - 0 of 24,296
+     - 0 of 24,344
+     - 0 of 24,344
+   * - worst hold to a gated register's scan input, shift, FF (ps)
+     - +7.47
+     - +7.47
+     - +7.45
+     - +7.45
+   * - scan shift
+     - PASS: top 12 chains, partitions 2 each
+     - PASS: top 12 chains
+     - PASS: lane 2 chains, top 12 chains
+     - PASS: top 12 chains
+   * - four-state reset simulation
+     - PASS, 19 outputs
+     - PASS, 19 outputs
+     - PASS, 19 outputs
+     - PASS, 19 outputs
+   * - correlation of the views, worst optimism lane / readout / top (ps)
+     - PASS: 1.15 / 1.12 / 1.38
+     - not run on its own: the correlation covers the base, the ECO revision after both steps and the metal-only revision
+     - PASS: 1.15 / 1.12 / 1.39
+     - PASS: 1.15 / 1.12 / 1.39
+
+Run 047's flat-timing slew miss on the guard-overflow and metal-only revisions (``_12798_/B``, 322.10 ps)
+is gone: 0 pins over their limit on every revision. The base's floorplan, spare and top checks passed
+(lane 482 spares in 44 groups beside 25,715 placed cells, 1.87%; readout 352 in 32 beside 20,093, 1.75%;
+top 249 in 26 beside 8,475, 2.94%). ``make handoff`` wrote the views of the base, the ECO revision and the
+metal-only revision (exit 0). The checkout check passed: 354 files outside ``build/`` as at the
+resumption, only ``runs/signoff.csv`` changed.
+
+Layout pictures of the revisions: ``runs/vmac_blank_samples_final_048.png``,
+``runs/vmac_lane_guard_overflow_final_048.png``, ``runs/vmac_guard_overflow_final_048.png``,
+``runs/vmac_nop_opcode_final_048.png``.
+
 Not in this record
 ------------------
 
-The resumed run was still going when this part of the record was written (00:10 UTC on 2026-12-29): the
-ECO revision (the guard-overflow lane in its ECO route) and the metal-only revision with their sign-off
-runs, flat timing, clocked-register check and scan shift, the base's scan shift and correlation, the
-checkout check and ``make handoff``. None of those results is claimed here.
+The run was not one invocation of ``make signoff``: it was stopped with the session at 22:28 UTC and
+resumed by hand as above. Nothing of it is left undone: every configuration of every level and revision
+gave SIGNOFF PASS with the release bars, in both modes, and every check of our own passed. The run took
+from 17:04 to 22:28 and from 22:50 to 03:14 UTC.

@@ -543,14 +543,14 @@ estimates. Each run's record gives its commit, cause and fix.
      - 0
      - 131,491 placed cells without spares, 2,529 spares
    * - 048
-     - all levels, base, ECO revision and metal-only revision (in progress)
+     - all levels, base, ECO revision and metal-only revision
      - closing run ``make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1`` from a clean checkout of 47ea53d,
        with the shift-mode constraints that hold SE at 0 on every clock gate, stopped at 22:28 and resumed
-       in the same clone: every level of the base SIGNOFF PASS with the release bars in both modes; flat
-       timing passes in both modes; the revisions were going at this record
-     - lane +22.0, readout +38.6, top +16.5
+       in the same clone: every configuration of the base, the ECO revision and the metal-only revision
+       SIGNOFF PASS with the release bars in both modes; every check of our own passes on every revision
+     - lane +22.0, readout +38.6, top +16.5; ECO tops +16.2 and +15.6, ECO lane +21.9, metal-only top +10.85
      - 0
-     - lane +7.3, readout +5.0, top +8.8; shift mode the same
+     - lane +7.3, readout +5.0, top +8.8; ECO tops +8.5 and +7.0, ECO lane +7.3, metal-only top +7.0; shift mode the same
      - 0
      - 0
      - shift mode: 0 register clock pins without a rising edge (2,400 a lane under release 1.3's constraints)

@@ -41,18 +41,30 @@ rising edge in either mode: on run 048's lane it finds 0 of 4,755 with the commi
 2,400 with those of release 1.3, and the worst hold path to a gated register's scan input reads +7.47 ps
 at FF (Runs, run 048).
 
-Run 048, a closing run on commit 47ea53d (one `make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`
-from a clean clone with an empty `build/`, started 17:04 UTC on 2026-12-28, stopped at 22:28 and resumed
-in the same clone at 22:50 on commit abb1cb6, whose changes are records, documents and the
-clocked-register check), was still going when this was written. At this commit every level of the base
-has SIGNOFF PASS with the release bars in both modes, each after a `--record` run: `vmac_lane` 29 passed
-(+22.0 / +7.3 ps, shift hold +7.3 ps), `vmac_readout` 29 passed (+38.6 / +5.0 ps, shift hold +5.0 ps), `vmac`
-30 passed (+16.5 / +8.8 ps, shift setup +449.8 ps, shift hold +8.8 ps); the sum of the base's IR drops is
-1.24% (limit 2.5%). Its flat timing passed both modes at SS, TT and FF (+14.52 / +5.03 ps; shift +449.79 /
-+5.03 ps), and the clocked-register check, run on its flat export, found every register of every level
-clocked in both modes. The ECO revisions (the guard-overflow lane was in its ECO route), the metal-only
-change, their sign-off runs and checks, the correlation, scan shift, the checkout check and `make handoff`
-had not finished (Runs, run 048).
+Run 048, a closing run on commit 47ea53d (`make signoff SIGNOFF_RELEASE=1 SIGNOFF_RERECORD=1 THREADS=8`
+from a clean clone with an empty `build/`, started 17:04 UTC on 2026-12-28, stopped with its session at
+22:28 and resumed by hand in the same clone on commit abb1cb6, whose changes are records, documents and
+the clocked-register check, until 03:14 UTC), signed off every level of every revision with the release
+bars in both modes, each configuration after a `--record` run of the same build, with `signoff/pending`
+empty. Every check of our own passed on every revision, flat timing's slew check included, and `make
+handoff` wrote the views of the three revisions (Runs, run 048). Release 1.4 is not declared by it: the
+run was not one invocation of `make signoff`, and the items under Open stay.
+
+| configuration (run 048) | `--release` | setup SS / hold FF, func (ps) | shift: setup SS / hold FF (ps) | flat timing: setup SS func / shift, hold FF (ps) |
+|---|---|---|---|---|
+| `vmac_lane` | SIGNOFF PASS (29 passed) | +22.0 / +7.3 | +2716.8 / +7.3 | (in the strip) |
+| `vmac_readout` | SIGNOFF PASS (29 passed) | +38.6 / +5.0 | +2733.4 / +5.0 | (in the strip) |
+| `vmac` | SIGNOFF PASS (30 passed) | +16.5 / +8.8 | +449.8 / +8.8 | +14.52 / +449.79, +5.03 |
+| `vmac-blank_samples` | SIGNOFF PASS (31 passed) | +16.2 / +8.5 | +449.8 / +8.5 | +14.60 / +449.79, +5.03 |
+| `vmac_lane-guard_overflow` | SIGNOFF PASS (30 passed) | +21.9 / +7.3 | +2716.7 / +7.3 | (in the strip) |
+| `vmac-guard_overflow` | SIGNOFF PASS (31 passed) | +15.6 / +7.0 | +233.7 / +7.0 | +13.71 / +233.72, +5.03 |
+| `vmac-nop_opcode` (metal-only) | SIGNOFF PASS (31 passed) | +10.85 / +7.0 | +233.7 / +7.0 | +8.95 / +233.72, +5.03 |
+
+With the shift-mode constraints that clock every register, the clocked-register check found 0 register
+clock pins without a rising edge in either mode on every level of every revision (the strip's 24,287 to
+24,344, 9,600 of them behind 48 clock gates), and the worst hold to a gated register's scan input reads
++7.47 ps at FF on the base and +7.45 ps with guard overflow (flat). The sum of the static IR drops is
+1.24% on every revision (limit 2.5%).
 
 The interface note's readout latency now counts from a reference cycle that the hub can meet: two cycles
 before the cycle in which the hub can issue the READ, computed from the ports by the hub's decode and
@@ -140,12 +152,8 @@ handoff` in run 044's checkout.
 
 Open in release 1.4:
 
-- run 048's remaining steps: the ECO revisions' and the metal-only revision's builds and sign-off in both
-  modes, their flat timing, the correlation, scan shift, the IR sums of the revisions, the checkout check
-  and `make handoff` of the three revisions, and the README and `runs/README.rst` figures from them; until
-  then shift-mode sign-off with the gates open stands for the base's levels alone;
-- the clocked-register check joined `make signoff` after run 048's commit and has run on its base by
-  hand, not yet as part of a closing run;
+- release 1.4 is not declared: run 048 signed off every configuration, but was resumed by hand after
+  its session ended rather than run as one `make signoff`;
 - two new failure conditions of the channel step (a buffer more than 5 um from its wire, an unparsed
   line of the slew report) have not been seen to fail on a bad input; the metal-only stage's touched-path
   check and its test of a changed input without a timed path have (run 046);
@@ -158,8 +166,8 @@ Open in release 1.4:
   port delay cells, the lane's `rd_data[173]` output from a later clock leaf) touch no spare and move with
   the placement and the tree; the top's sign-off setup +16.5 ps on `command_token_op[1]` (1.3: +25.2 ps
   on `command_valid`, which now reads +36.1 ps) and hold +8.8 ps (+10.0), the ECO tops' hold +8.5 and
-  +7.0 ps (+9.5), and the metal-only top's setup +10.9 ps, whose new loads on the opcode bits cost
-  `command_token_op[1]` 4.8 ps (sign-off `--only`, run 046);
+  +7.0 ps (+9.5), and the metal-only top's setup +10.85 ps, whose new loads on the opcode bits cost
+  `command_token_op[1]` 4.8 ps (sign-off `--only`, run 046; the same figures in run 048's sign-off);
 - the top's spare share, about 2.9% of its placed cells, above the planned 1 to 2%, since its regions
   are strips 3 to 12 um wide.
 
@@ -226,7 +234,7 @@ Each was seen to fail on a bad input. `make signoff` runs them on the final layo
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset | pass, 19 outputs; on the RTL of each ECO step too | pass, 19 outputs | pass, 19 outputs, on the RTL of each ECO step |
 | `make scan-sim-<level>` | every chain shifted through the gate netlist of the final database | pass: the top's 12 chains, the partitions' 2 each; both ECO tops' 12 and the ECO lane's 2 | pass: the top's 12 chains, the partitions' 2 each | pass: the top's 12 chains after each ECO step, the lane's 2 |
 | `make flat-timing FLAT_STAGE=6_final` | flat timing of every level's final netlist and extraction, both modes; since 1.2 setup and hold at SS, TT and FF, and every pin's slew (off tie nets until 1.2, every pin since 1.3) | setup +25.14 ps (SS; shift +389.24 ps); hold +5.58 / +5.58 ps (FF), +12.96 / +12.96 ps (TT); every pin within its slew limit, tie nets included (run 041's layout fails: 110 pins at SS, run 042); ECO revision: setup +25.14 ps (blanked samples), +19.47 ps (guard overflow; shift +221.62 ps), hold +5.58 / +5.58 ps after each step | setup +25.14 ps (SS); hold +5.58 / +5.58 ps (FF), +12.96 / +12.96 ps (TT); no slew miss off tie nets | blanked samples +25.14 ps; with guard overflow +19.47 ps; hold as the base after each step; no slew miss off tie nets |
-| `make clocked-<revision>` | since 1.4: every register clock pin of every level gets a rising clock edge with the level's own constraints in both modes, from the revision's flat export; in shift mode a timed hold path ends at the scan input of a register behind a clock gate (FF) | not run (added after 1.3); on run 048's lane: 4,755 clock pins, 0 without an edge in either mode, 2,400 registers behind 12 gates, worst hold to a gated scan input +7.47 ps (flat, FF); with the shift-mode constraints of 1.3 it fails: 2,400 pins without a rising edge and no path (runs/excerpts) | - | - |
+| `make clocked-<revision>` | since 1.4: every register clock pin of every level gets a rising clock edge with the level's own constraints in both modes, from the revision's flat export; in shift mode a timed hold path ends at the scan input of a register behind a clock gate (FF) | not run (added after 1.3); in run 048, every level of the base, the ECO revision and the metal-only revision: 0 clock pins without an edge in either mode (lane 4,755, 4,763 with guard overflow; strip 24,287 to 24,344, 9,600 behind 48 gates), worst hold to a gated scan input +7.47 ps, +7.45 ps with guard overflow (flat, FF); with the shift-mode constraints of 1.3 it fails on run 048's lane: 2,400 pins without a rising edge and no path (runs/excerpts) | - | - |
 | `make correlate-base`, `make correlate-eco` | every port of every level's timing views against flat timing at SS, TT and FF, both modes; fails on more than 2 ps of optimism | pass: worst optimism lane 1.12, readout 0.99, top 1.39 ps, on the base and on the ECO revision | pass: worst optimism lane 1.12, readout 0.99, top 1.42 ps | pass: worst optimism lane 1.12, readout 0.99, top 1.39 ps |
 | `make ir-sum` | the top's static IR drop plus the worst partition's against 2.5% | pass: 0.92% + 0.32% = 1.24%; 1.24% after each ECO | pass: 0.92% + 0.32% = 1.23% | 1.23% after ECO 1, 1.24% after ECO 2 |
 | `make check-floorplan-<level>` | utilization, Vt mix, macros, pins, layers, scan chains, taps of a partition | pass, both partitions | pass, both partitions | not run (the ECOs keep the floorplan) |
