@@ -193,7 +193,8 @@ the new register +35.0 / +23.9 ps (``build/eco/nop_opcode/vmac/5_eco.txt``; pict
      - PASS (31 passed)
      - +10.85 / +7.0; shift +233.7 / +7.0
 
-Every ``[frozen]`` check passed with the except lists written from run 046. The sum of the static IR
+Every ``[frozen]`` check passed with the except lists written from run 046. The check lines of every
+``--release`` run of this record, base included: ``runs/excerpts/048_signoff_release_runs.txt``. The sum of the static IR
 drops is 1.24% for each revision (top 0.92% + lane 0.32%, limit 2.5%). Power at TT on ``workload``:
 strip 151.26 mW (blanked samples), 151.37 mW (guard overflow), 151.38 mW (metal-only); the guard-overflow
 lane 32.65 mW.
